@@ -13,7 +13,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
     --json build/synth/analyzer_top.json --lpf constraints/analyzer.lpf \
     --placer static --router router2 --threads 1 --pre-place flow/floorplan.py \
     --report "$out/report.json" --write "$out/routed.json" \
-    --textcfg "$out/analyzer_top.config" \
+    --textcfg "$out/analyzer_top.config" --sdf "$out/analyzer_top.sdf" \
     --log "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 status=${status:-0}
 echo "nextpnr exit $status" > "$out/status.txt"
