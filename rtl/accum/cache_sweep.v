@@ -5,16 +5,18 @@ module cache_sweep (
     input  wire        clk,
     input  wire        rst,
     input  wire        restart,
+    input  wire [5:0]  lane_restart,
     input  wire [5:0]  advance,
     output wire [5:0]  visit,
-    output wire        hold,
+    output wire [5:0]  hold,
     output reg  [11:0] read_modes,
     output reg  [35:0] sets,
     output reg  [35:0] following
 );
 
     // Visit state. next is the lane after lane that still has sets, none
-    // when lane is the last (alone). restart marks a swap in the next cycle.
+    // when lane is the last (alone). restart marks a swap in the next cycle,
+    // and lane_restart holds a copy of it for each lane.
     // The following set, the last-set flag and alone are registers because
     // the lanes' RAM read addresses are formed from them.
     reg        active;
@@ -45,7 +47,7 @@ module cache_sweep (
 
     // Step
     assign visit = {6{active}} & lane;
-    assign hold  = alone & ~restart;
+    assign hold  = {6{alone}} & ~lane_restart;
 
     wire [5:0] stepped = visit & advance;
     wire [5:0] ended   = stepped & final_set;
@@ -64,7 +66,7 @@ module cache_sweep (
                     sets[6*walk_lane +: 6]      <= 6'd0;
                     following[6*walk_lane +: 6] <= 6'd1;
                     final_set[walk_lane]        <= 1'b0;
-                end else if (restart) begin
+                end else if (lane_restart[walk_lane]) begin
                     sets[6*walk_lane +: 6]      <= 6'd0;
                     following[6*walk_lane +: 6] <= 6'd1;
                     final_set[walk_lane]        <= 1'b0;
@@ -77,7 +79,7 @@ module cache_sweep (
             // A lane that the sweep may stay on is read at its following set,
             // and the lane forwards the set when the sweep stays.
             always @(*)
-                if (restart)
+                if (lane_restart[walk_lane])
                     read_modes[2*walk_lane +: 2] = walk_lane == 0 ? 2'b01 : 2'b00;
                 else if (active & next[walk_lane])
                     read_modes[2*walk_lane +: 2] = 2'b10;

@@ -42,6 +42,40 @@ module eye_accumulator #(
     endfunction
 
     // ========================================================================
+    // Reset copies
+    // ========================================================================
+    // Each group of flip-flops takes its own register copy of rst, placed
+    // near the group. keep stops synthesis from merging the equal copies.
+    // Every copy samples rst itself, so all of them release in one cycle.
+    reg [5:0] cache_rst;
+    reg [7:0] bank_rst;
+    reg       sweep_rst;
+    reg       queue_rst;
+    reg       merge_rst;
+    reg       count_rst;
+    reg       control_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            cache_rst   <= 6'h3F;
+            bank_rst    <= 8'hFF;
+            sweep_rst   <= 1'b1;
+            queue_rst   <= 1'b1;
+            merge_rst   <= 1'b1;
+            count_rst   <= 1'b1;
+            control_rst <= 1'b1;
+        end else begin
+            cache_rst   <= 6'h00;
+            bank_rst    <= 8'h00;
+            sweep_rst   <= 1'b0;
+            queue_rst   <= 1'b0;
+            merge_rst   <= 1'b0;
+            count_rst   <= 1'b0;
+            control_rst <= 1'b0;
+        end
+
+    // ========================================================================
     // Swap
     // ========================================================================
     // The side is compared from the first cycle after release, so a new side
@@ -51,8 +85,8 @@ module eye_accumulator #(
     reg  side_known;
     wire swap = side_known & (side != active_side);
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge merge_rst)
+        if (merge_rst) begin
             active_side <= 1'b0;
             side_known  <= 1'b0;
         end else begin
@@ -68,8 +102,8 @@ module eye_accumulator #(
     reg         input_side;
     reg         input_swap;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge merge_rst)
+        if (merge_rst) begin
             input_valid <= 1'b0;
             input_swap  <= 1'b0;
         end else begin
@@ -84,7 +118,6 @@ module eye_accumulator #(
 
     // Group leader and group size per lane, with the cache key
     reg         compare_valid;
-    reg         compare_swap;
     reg  [5:0]  compare_first;
     reg  [17:0] lane_count;
     reg  [77:0] compare_keys;
@@ -112,14 +145,31 @@ module eye_accumulator #(
         end
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge merge_rst)
+        if (merge_rst)
             compare_valid <= 1'b0;
-            compare_swap  <= 1'b0;
-        end else begin
+        else
             compare_valid <= input_valid;
-            compare_swap  <= input_swap;
-        end
+
+    // The swap compare has a copy for the sweep and one per lane cache,
+    // because one register driving all six lanes was a critical path in the
+    // full design. The copies load together and hold the same value.
+    reg       compare_swap;
+    reg       sweep_restart;
+
+    (* keep *)
+    always @(posedge clk or posedge merge_rst)
+        if (merge_rst)
+            compare_swap <= 1'b0;
+        else
+            compare_swap <= input_swap;
+
+    (* keep *)
+    always @(posedge clk or posedge sweep_rst)
+        if (sweep_rst)
+            sweep_restart <= 1'b0;
+        else
+            sweep_restart <= input_swap;
 
     always @(posedge clk) begin
         compare_first <= first_now;
@@ -141,8 +191,8 @@ module eye_accumulator #(
     reg         merged_side;
     reg         merged_swap;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge merge_rst)
+        if (merge_rst) begin
             merged_valid <= 6'd0;
             merged_swap  <= 1'b0;
         end else begin
@@ -161,9 +211,10 @@ module eye_accumulator #(
     // ========================================================================
     reg          clear_running;
     reg  [8:0]   clear_word;
-    wire         cache_clear = clear_running & ~ready_state;
+    wire         clear_continues = clear_running & ~ready_state & ~&clear_word;
+    wire [5:0]   lane_restart;
     wire [5:0]   visit;
-    wire         hold;
+    wire [5:0]   hold;
     wire [11:0]  read_modes;
     wire [35:0]  sweep_sets;
     wire [35:0]  sweep_aheads;
@@ -177,25 +228,50 @@ module eye_accumulator #(
     wire [17:0]  leave_banks;
 
     cache_sweep cache_sweep (
-        .clk         (clk),
-        .rst         (rst),
-        .restart     (compare_swap),
-        .advance     (advance),
-        .visit       (visit),
-        .hold        (hold),
-        .read_modes  (read_modes),
-        .sets        (sweep_sets),
-        .following   (sweep_aheads)
+        .clk          (clk),
+        .rst          (sweep_rst),
+        .restart      (sweep_restart),
+        .lane_restart (lane_restart),
+        .advance      (advance),
+        .visit        (visit),
+        .hold         (hold),
+        .read_modes   (read_modes),
+        .sets         (sweep_sets),
+        .following    (sweep_aheads)
     );
 
     genvar cache_lane;
     generate
         for (cache_lane = 0; cache_lane < 6; cache_lane = cache_lane + 1) begin : caches
+            // Each lane takes its own copies of the swap compare, the side
+            // and the clear flag, for the same reason as the sweep. The clear
+            // flag is formed one cycle ahead and equals clear_running and not
+            // ready_state.
+            wire lane_rst = cache_rst[cache_lane];
+            reg  restart;
+            reg  clear;
+            reg  update_side;
+
+            (* keep *)
+            always @(posedge clk or posedge lane_rst)
+                if (lane_rst) begin
+                    restart <= 1'b0;
+                    clear   <= 1'b1;
+                end else begin
+                    restart <= input_swap;
+                    clear   <= clear_continues;
+                end
+
+            (* keep *)
+            always @(posedge clk)
+                update_side <= compare_side;
+
+            assign lane_restart[cache_lane] = restart;
+
             lane_cache lane_cache (
                 .clk          (clk),
-                .rst          (rst),
-                .clear        (cache_clear),
-                .clear_set    (clear_word[5:0]),
+                .rst          (lane_rst),
+                .clear        (clear),
                 .read_mode    (read_modes[2*cache_lane +: 2]),
                 .next_set     (next_sets[6*cache_lane +: 6]),
                 .sweep_set    (sweep_sets[6*cache_lane +: 6]),
@@ -204,9 +280,9 @@ module eye_accumulator #(
                 .update_set   (merged_keys[13*cache_lane+7 +: 6]),
                 .update_tag   (merged_keys[13*cache_lane +: 7]),
                 .update_count (merged_counts[3*cache_lane +: 3]),
-                .side         (merged_side),
+                .side         (update_side),
                 .visit        (visit[cache_lane]),
-                .hold         (hold),
+                .hold         (hold[cache_lane]),
                 .room         (flush_room),
                 .advance      (advance[cache_lane]),
                 .move         (move[cache_lane]),
@@ -237,8 +313,8 @@ module eye_accumulator #(
         end
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge queue_rst)
+        if (queue_rst)
             flush_push <= 1'b0;
         else
             flush_push <= |move;
@@ -275,7 +351,7 @@ module eye_accumulator #(
 
     flush_queue flush_queue (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (queue_rst),
         .push         (flush_push),
         .push_entry   (flush_entry),
         .push_bank    (flush_bank),
@@ -292,14 +368,14 @@ module eye_accumulator #(
     // pick in t + 3, so the plain turns of cycles 0, 8, 16, ... after the
     // release are formed when the count is 3. The banks take the flag one
     // cycle early. Plain turns are counted at stage 0, so the count starts
-    // behind by the stages ahead of this unit.
+    // behind by the stages ahead of this unit. Each bank holds its own copy
+    // of the flag, formed from the count one cycle ahead.
     localparam [2:0] TURN_START = 3'd0 - INPUT_STAGE[2:0];
 
     reg  [2:0]   turn_count;
-    wire         plain_turn_ahead = turn_count == 3'd2;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge control_rst)
+        if (control_rst)
             turn_count <= TURN_START;
         else
             turn_count <= turn_count + 3'd1;
@@ -323,9 +399,19 @@ module eye_accumulator #(
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : banks
+            wire bank_reset = bank_rst[bank];
+            reg  plain_turn_ahead;
+
+            (* keep *)
+            always @(posedge clk or posedge bank_reset)
+                if (bank_reset)
+                    plain_turn_ahead <= TURN_START == 3'd2;
+                else
+                    plain_turn_ahead <= turn_count == 3'd1;
+
             accum_bank accum_bank (
                 .clk                 (clk),
-                .rst                 (rst),
+                .rst                 (bank_reset),
                 .request             (request[6*bank +: 6]),
                 .request_entries     (request_entries),
                 .lost                (bank_lost[6*bank +: 6]),
@@ -400,8 +486,8 @@ module eye_accumulator #(
         end
     endfunction
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge count_rst)
+        if (count_rst) begin
             leave_swap     <= 1'b0;
             lost_lanes     <= 6'd0;
             lost_swap      <= 1'b0;
@@ -477,8 +563,8 @@ module eye_accumulator #(
             peak_rise = peak_rise | (rise_lanes[rise_lane] & rise_fill[5*rise_lane +: 5] == peak);
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge count_rst)
+        if (count_rst) begin
             rise_lanes <= 6'd0;
             rise_fill  <= 30'd0;
             peak       <= 5'd0;
@@ -504,12 +590,20 @@ module eye_accumulator #(
     reg [3:0]  reserved;
     reg        drain_abort;
 
+    // The terms that decide a clear are formed one cycle ahead, so that
+    // force_clear, a register in the channel, passes few gates on its way
+    // to the clear and drain flags. settle_wait is settling and not yet
+    // settled, force_idle is ready with no clear running or waiting, and
+    // pending_start is a deferred clear whose side is settled.
+    reg settled;
+    reg settle_wait;
+    reg force_idle;
+    reg pending_start;
+
     wire force_now   = force_clear & ready_state;
-    wire settled     = &settle_count;
     wire settle_end  = settling & settled & ~swap;
-    wire defer_clear = force_now & (swap | (settling & ~settled));
-    wire start_clear = ~clear_running
-                     & ((force_now & ~defer_clear) | (settle_end & clear_pending));
+    wire defer_clear = force_now & (swap | settle_wait);
+    wire start_clear = ~swap & ((force_clear & force_idle) | pending_start);
     wire fifo_pop    = drain_valid & drain_ready;
     wire drain_end   = fifo_pop & drain_last;
     wire issue       = busy & ~issue_done & ~reserved[3];
@@ -517,8 +611,29 @@ module eye_accumulator #(
     always @(*)
         drain_abort = busy & (swap | force_now);
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    // Next state of the terms
+    wire settling_next      = swap | (settling & ~settled);
+    wire settled_next       = ~swap & (settling ? settle_count == 13'h1FFE : settled);
+    wire settle_wait_next   = settling_next & ~settled_next;
+    wire clear_pending_next = defer_clear | (clear_pending & ~start_clear);
+    wire clear_running_next = start_clear | (clear_running & ~&clear_word);
+    wire ready_next         = ready_state | (clear_running & &clear_word);
+
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
+            settled       <= 1'b0;
+            settle_wait   <= 1'b0;
+            force_idle    <= 1'b0;
+            pending_start <= 1'b0;
+        end else begin
+            settled       <= settled_next;
+            settle_wait   <= settle_wait_next;
+            force_idle    <= ready_next & ~settle_wait_next & ~clear_running_next;
+            pending_start <= ~clear_running_next & settling_next & settled_next & clear_pending_next;
+        end
+
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             ready_state    <= 1'b0;
             settle_count   <= 13'd0;
             settling       <= 1'b0;
@@ -601,8 +716,8 @@ module eye_accumulator #(
         service_owns_next = (clear_sides & {2{clear_running}})
                           | (drain_side ? {busy, 1'b0} : {1'b0, busy});
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             fetch_valid        <= 1'b0;
             capture_valid      <= 1'b0;
             capture_bank       <= 8'd0;
@@ -665,8 +780,8 @@ module eye_accumulator #(
         if (gathered_valid)
             fifo_entries[fifo_write] <= {gathered_last, gathered_word};
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             fifo_write <= 3'd0;
             fifo_read  <= 3'd0;
             fifo_level <= 4'd0;

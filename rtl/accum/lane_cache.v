@@ -7,7 +7,6 @@ module lane_cache (
 
     // Post-reset clear
     input  wire        clear,
-    input  wire [5:0]  clear_set,
 
     // Next access: 0 update set, 1 set 0, 2 sweep set, 3 following set
     input  wire [1:0]  read_mode,
@@ -42,6 +41,7 @@ module lane_cache (
     // access takes the registered copy of the write instead, which also
     // holds whether each way is in use.
     reg         clearing;
+    reg  [5:0]  clear_set;
     reg  [5:0]  set;
     reg  [26:0] fetched;
     reg  [26:0] last;
@@ -86,12 +86,17 @@ module lane_cache (
             end
         endcase
 
-    // Clear
+    // Clear. The set count runs with the accumulator's clear word, which
+    // also starts at zero and steps in every cycle of the clear.
     always @(posedge clk or posedge rst)
-        if (rst)
-            clearing <= 1'b1;
-        else
+        if (rst) begin
+            clearing  <= 1'b1;
+            clear_set <= 6'd0;
+        end else begin
             clearing <= clear;
+            if (clear)
+                clear_set <= clear_set + 6'd1;
+        end
 
     // The fetched set and the copy are zeroed by the flip-flop reset during
     // the clear, so the clear writes zeros without a gate on the lookup path.

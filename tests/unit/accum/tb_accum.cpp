@@ -74,6 +74,11 @@ public:
     // ------------------------------------------------------------------------
     void tick()
     {
+        // The units take reset copies, so they stay in reset for one cycle
+        // after the port releases.
+        const bool held_reset = reset_ || port_reset_;
+        port_reset_           = reset_;
+
         // inputs
         top_->rst         = reset_;
         top_->upd_valid   = valid_;
@@ -110,21 +115,21 @@ public:
         // reference
         const bool accepted = valid_ && ready_;
         if (recording_) {
-            recorded_.push_back(Recorded{bool(reset_), bool(ready_), accepted, side_, {}});
+            recorded_.push_back(Recorded{held_reset, bool(ready_), accepted, side_, {}});
             std::copy(bins_, bins_ + kLanes, recorded_.back().bins);
         }
-        if (reset_)
+        if (held_reset)
             reference_->release(side_);
         else if (!ready_)
             reference_->follow(side_);
         else if (reference_->step(accepted, bins_, side_))
             reference_losses_.push_back({cycle_, 4 | reference_->lost_mask});
-        note_services(!reset_ && ready_);
+        note_services(!held_reset && ready_);
         const int due = expect_writes();
 
         // drain port
         if (top_->drain_valid && top_->drain_ready) {
-            if (!draining_ || reset_) {
+            if (!draining_ || held_reset) {
                 report_.error("drain word %u outside a drain at cycle %llu", top_->drain_data,
                               (unsigned long long)cycle_);
             } else if (drain_index_ >= kBins) {
@@ -145,12 +150,12 @@ public:
                 drain_index_++;
             }
         }
-        if (top_->drain_valid && !draining_ && after_abort_ > kAbortCycles && !reset_)
+        if (top_->drain_valid && !draining_ && after_abort_ > kAbortCycles && !held_reset)
             report_.error("drain_valid with no drain running at cycle %llu", (unsigned long long)cycle_);
         after_abort_++;
 
         // completion of the old side, timed from the swap
-        if (complete_ && !complete_seen_ && !reset_) {
+        if (complete_ && !complete_seen_ && !held_reset) {
             if (swap_cycle_ < 0) {
                 report_.error("complete at cycle %llu with no swap since release", (unsigned long long)cycle_);
             } else {
@@ -326,10 +331,12 @@ public:
     // ------------------------------------------------------------------------
     // Reset and post-reset clear
     // ------------------------------------------------------------------------
+    // The port is held one cycle less than the units' reset lasts, and at
+    // least one cycle.
     void reset(int cycles, bool busy)
     {
         reset_ = 1;
-        for (int i = 0; i < cycles; i++) {
+        for (int i = 0; i < std::max(cycles - 1, 1); i++) {
             next_bins();
             valid_ = busy;
             tick();
@@ -339,6 +346,11 @@ public:
         reset_    = 0;
         draining_ = false;
         swap_cycle_ = -1;
+
+        // release cycle of the reset copies
+        next_bins();
+        valid_ = busy;
+        tick();
 
         // updates are offered from the first cycle after release
         const uint64_t release      = cycle_;
@@ -756,6 +768,7 @@ public:
 
     uint64_t cycle_       = 0;
     int      reset_       = 0;
+    bool     port_reset_  = false;
     int      valid_       = 0;
     int      bins_[kLanes];
     int      side_        = 0;
