@@ -54,6 +54,35 @@ module channel (
 );
 
     // ========================================================================
+    // Reset copies
+    // ========================================================================
+    // Each unit takes its own register copy of rst, placed near it, and the
+    // accumulator forms copies of its own from rst. keep stops synthesis
+    // from merging the equal copies. Every copy samples rst itself, so every
+    // unit of the channel leaves reset in the same cycle.
+    reg loop_rst;
+    reg lock_rst;
+    reg mapper_rst;
+    reg mask_rst;
+    reg control_rst;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            loop_rst    <= 1'b1;
+            lock_rst    <= 1'b1;
+            mapper_rst  <= 1'b1;
+            mask_rst    <= 1'b1;
+            control_rst <= 1'b1;
+        end else begin
+            loop_rst    <= 1'b0;
+            lock_rst    <= 1'b0;
+            mapper_rst  <= 1'b0;
+            mask_rst    <= 1'b0;
+            control_rst <= 1'b0;
+        end
+
+    // ========================================================================
     // Configuration registers
     // ========================================================================
     // Settings keep their values through the channel and processing resets.
@@ -97,8 +126,8 @@ module channel (
                 default: ;
             endcase
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge control_rst)
+        if (control_rst)
             nco_load <= 1'b0;
         else
             nco_load <= reg_write_strobe && reg_offset == 8'h08;
@@ -117,7 +146,7 @@ module channel (
     /* verilator lint_off PINCONNECTEMPTY */
     recovery_loop loop (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (loop_rst),
         .in_valid     (gb_valid),
         .in_samples   (gb_samples),
         .threshold    (threshold),
@@ -140,7 +169,7 @@ module channel (
 
     lock_detector lock (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (lock_rst),
         .error_strobe (error_strobe),
         .error_used   (error_used),
         .error_phase  (error_phase),
@@ -155,15 +184,15 @@ module channel (
     wire [77:0] upd_bins;
     wire        upd_side;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge control_rst)
+        if (control_rst)
             active_side <= 1'b0;
         else if (swap)
             active_side <= ~active_side;
 
     bin_mapper mapper (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (mapper_rst),
         .in_valid   (gb_valid),
         .in_enable  (running),
         .in_side    (active_side),
@@ -186,7 +215,7 @@ module channel (
 
     mask_test mask (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (mask_rst),
         .in_valid         (gb_valid),
         .in_samples       (gb_samples),
         .in_enable        (control[0] & control[1] & accumulate),
@@ -277,8 +306,8 @@ module channel (
     wire [6:1]  charge_one     = active_side ? cycle_flags : 6'd0;
     wire [31:0] completed_lost = active_side ? lost_count0 : lost_count1;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             flags_zero    <= 6'b001000;
             flags_one     <= 6'b000000;
             completed_seq <= 16'd0;
@@ -307,8 +336,8 @@ module channel (
     wire       last_word      = accumulator_valid & drain_ready & accumulator_last;
     wire       clear_needed   = swap_warning & (complete | drain_busy | draining);
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             draining     <= 1'b0;
             side_dropped <= 1'b0;
             drain_start  <= 1'b0;
@@ -390,8 +419,8 @@ module channel (
         endcase
     end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge control_rst)
+        if (control_rst) begin
             reg_ack   <= 1'b0;
             reg_rdata <= 32'd0;
             reg_error <= 1'b0;

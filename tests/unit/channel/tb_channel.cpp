@@ -418,7 +418,7 @@ public:
     };
     Request request_;
     Claim   answer_;
-    bool    rst_ = true, settings_rst_ = true;
+    bool    rst_ = true, settings_rst_ = true, port_rst_ = true;
     bool    ack_ = false, ack_error_ = false;
     uint32_t ack_data_ = 0;
 
@@ -465,7 +465,7 @@ public:
         uint64_t packed = 0;
         for (int j = 0; j < kLanes; j++)
             packed |= uint64_t(word.codes[size_t(j)]) << (8 * j);
-        top_->rst          = rst_;
+        top_->rst          = port_rst_;
         top_->settings_rst = settings_rst_;
         top_->gb_valid     = word.valid;
         top_->gb_samples   = word.valid ? packed : random_.next() & 0xFFFFFFFFFFFFull;
@@ -693,8 +693,14 @@ public:
 
         if (settings)
             shadow_ = Settings();
-        for (int i = 0; i < cycles; i++)
+
+        // The units take reset copies, so they leave reset one cycle after
+        // the port, and the port is released one cycle early.
+        port_rst_ = true;
+        for (int i = 0; i < std::max(cycles - 1, 1); i++)
             tick();
+        port_rst_ = false;
+        tick();
         rst_          = false;
         settings_rst_ = false;
 
