@@ -74,7 +74,8 @@ module analyzer_top #(
     wire        usb_rst_request;
     wire        sdram_rst_request;
     wire        proc_rst;
-    wire [3:0]  channel_rst;
+    wire [3:0]  channel_rst_root;
+    reg  [3:0]  channel_rst;
     wire        usb_rst;
     wire        sdram_rst;
     wire [3:0]  clock_present;
@@ -158,13 +159,25 @@ module analyzer_top #(
     // own, apart from the nets that reset the channels asynchronously.
     wire [3:0] store_channel_rst;
 
+    // channel_rst_root feeds only register copies, one per unit, each placed
+    // near its unit, because one net to every flip-flop of a channel spanned
+    // the die. Every copy samples the root, so all units of a channel leave
+    // reset in the same cycle. channel_rst is the copy of the capture's
+    // gearbox side, and keep holds it apart from the equal copies inside.
     generate
         for (k = 0; k < 4; k = k + 1) begin : channel_reset
             reset_sync channel_reset (
                 .clk  (proc_clk),
                 .arst (channel_rst_request[k] | proc_rst_request),
-                .rst  (channel_rst[k])
+                .rst  (channel_rst_root[k])
             );
+
+            (* keep *)
+            always @(posedge proc_clk or posedge channel_rst_root[k])
+                if (channel_rst_root[k])
+                    channel_rst[k] <= 1'b1;
+                else
+                    channel_rst[k] <= 1'b0;
 
             reset_sync store_reset (
                 .clk  (proc_clk),
@@ -250,7 +263,7 @@ module analyzer_top #(
     core_proc core (
         .clk              (proc_clk),
         .rst              (proc_rst),
-        .channel_rst      (channel_rst),
+        .channel_rst      (channel_rst_root),
         .settings_rst     (settings_rst),
         .gb_valid         (gb_valid),
         .gb_samples       (gb_samples),
