@@ -49,29 +49,26 @@ module core_proc (
     // ========================================================================
     // Swap scheduler
     // ========================================================================
+    // The swap and warning strobes are registered in each channel's own
+    // copy, loaded from swap_due and warning_due.
     reg [31:0] swap_remaining;
     reg [31:0] swap_total;
-    reg        swap;
-    reg        swap_warning;
+
+    wire swap_due    = accumulate & swap_remaining == 32'd0;
+    wire warning_due = accumulate & swap_remaining == 32'd1024;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
             swap_remaining <= 32'd0;
             swap_total     <= 32'd0;
-            swap           <= 1'b0;
-            swap_warning   <= 1'b0;
         end else begin
-            swap         <= 1'b0;
-            swap_warning <= 1'b0;
             if (!accumulate) begin
                 swap_remaining <= swap_interval - 32'd1;
             end else if (swap_remaining == 32'd0) begin
                 swap_remaining <= swap_interval - 32'd1;
-                swap           <= 1'b1;
                 swap_total     <= swap_total + 32'd1;
             end else begin
                 swap_remaining <= swap_remaining - 32'd1;
-                swap_warning   <= swap_remaining == 32'd1024;
             end
         end
 
@@ -91,8 +88,9 @@ module core_proc (
     // ========================================================================
     // Register demux
     // ========================================================================
-    // Request, channel access and answer take one cycle each, so every
-    // access is acknowledged three cycles after its request.
+    // A request passes a shared stage and a stage of its own channel, placed
+    // near the channel, then the channel access and the answer take one
+    // cycle each. Every access is acknowledged four cycles after its request.
     wire [7:0] page       = reg_addr[15:8];
     wire [1:0] page_index = page[1:0] - 2'd1;
     wire       page_valid = page >= 8'd1 && page <= 8'd4;
@@ -104,6 +102,9 @@ module core_proc (
     reg        launch_valid;
     reg        launch_ok;
     reg [1:0]  launch_index;
+    reg        relay_valid;
+    reg        relay_ok;
+    reg [1:0]  relay_index;
     reg        answer_valid;
     reg        answer_ok;
     reg [1:0]  answer_index;
@@ -121,6 +122,9 @@ module core_proc (
             launch_valid   <= 1'b0;
             launch_ok      <= 1'b0;
             launch_index   <= 2'd0;
+            relay_valid    <= 1'b0;
+            relay_ok       <= 1'b0;
+            relay_index    <= 2'd0;
             answer_valid   <= 1'b0;
             answer_ok      <= 1'b0;
             answer_index   <= 2'd0;
@@ -139,9 +143,13 @@ module core_proc (
                 channel_wdata  <= reg_wdata;
             end
 
-            answer_valid <= launch_valid;
-            answer_ok    <= launch_ok;
-            answer_index <= launch_index;
+            relay_valid <= launch_valid;
+            relay_ok    <= launch_ok;
+            relay_index <= launch_index;
+
+            answer_valid <= relay_valid;
+            answer_ok    <= relay_ok;
+            answer_index <= relay_index;
 
             reg_ack   <= answer_valid;
             reg_error <= answer_valid & (~answer_ok | ~channel_ack[answer_index]
@@ -156,6 +164,35 @@ module core_proc (
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : lane
+            // Own register stage and strobes of the channel. keep holds the
+            // four copies apart in synthesis.
+            reg        request;
+            reg        write;
+            reg [7:0]  offset;
+            reg [31:0] wdata;
+            reg        swap;
+            reg        swap_warning;
+
+            (* keep *)
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    request      <= 1'b0;
+                    write        <= 1'b0;
+                    offset       <= 8'd0;
+                    wdata        <= 32'd0;
+                    swap         <= 1'b0;
+                    swap_warning <= 1'b0;
+                end else begin
+                    request      <= channel_req[k];
+                    swap         <= swap_due;
+                    swap_warning <= warning_due;
+                    if (channel_req[k]) begin
+                        write  <= channel_write;
+                        offset <= channel_offset;
+                        wdata  <= channel_wdata;
+                    end
+                end
+
             channel path (
                 .clk              (clk),
                 .rst              (channel_rst[k]),
@@ -168,10 +205,10 @@ module core_proc (
                 .swap_warning     (swap_warning),
                 .swap_number      (swap_total[15:0]),
                 .timestamp        (timestamp),
-                .reg_req          (channel_req[k]),
-                .reg_write        (channel_write),
-                .reg_offset       (channel_offset),
-                .reg_wdata        (channel_wdata),
+                .reg_req          (request),
+                .reg_write        (write),
+                .reg_offset       (offset),
+                .reg_wdata        (wdata),
                 .reg_ack          (channel_ack[k]),
                 .reg_rdata        (channel_rdata[32*k +: 32]),
                 .reg_error        (channel_error[k]),
