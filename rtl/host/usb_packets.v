@@ -67,13 +67,21 @@ module usb_packets (
     sync_bit online_sync_bit (.clk(clk), .rst(rst), .d(packer_online), .q(online_sync));
     sync_bit cleared_sync_bit (.clk(clk), .rst(rst), .d(packer_cleared), .q(cleared_sync));
 
+    // The count is decoded into a register, which only delays a packet
+    reg [8:0] written_decoded;
     reg [8:0] packets_written;
     integer   b;
     always @(*) begin
-        packets_written[8] = written_gray_sync[8];
+        written_decoded[8] = written_gray_sync[8];
         for (b = 7; b >= 0; b = b - 1)
-            packets_written[b] = packets_written[b + 1] ^ written_gray_sync[b];
+            written_decoded[b] = written_decoded[b + 1] ^ written_gray_sync[b];
     end
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            packets_written <= 9'd0;
+        else
+            packets_written <= written_decoded;
 
     // ========================================================================
     // Response buffer, 16 words of whole packets
@@ -86,30 +94,39 @@ module usb_packets (
     reg [2:0]  response_packets;
     wire       response_push;
     reg [16:0] response_word;
+    reg        response_store;
+    reg [16:0] response_data;
     wire       response_pop;
     wire       response_start;
 
-    wire [4:0] response_next = response_count + {4'd0, response_push} - {4'd0, response_pop};
+    // Reply words are registered once before the memory. The room flag
+    // still covers a whole reply, because the parser leaves at least one
+    // cycle between the last word of a reply and the first of the next.
+    wire [4:0] response_next = response_count + {4'd0, response_store} - {4'd0, response_pop};
 
     always @(posedge clk)
-        if (response_push)
-            response_memory[response_write] <= response_word;
+        if (response_store)
+            response_memory[response_write] <= response_data;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
+            response_store   <= 1'b0;
+            response_data    <= 17'd0;
             response_write   <= 4'd0;
             response_read    <= 4'd0;
             response_count   <= 5'd0;
             response_room    <= 1'b1;
             response_packets <= 3'd0;
         end else begin
-            if (response_push)
+            response_store <= response_push;
+            response_data  <= response_word;
+            if (response_store)
                 response_write <= response_write + 4'd1;
             if (response_pop)
                 response_read <= response_read + 4'd1;
             response_count   <= response_next;
             response_room    <= (response_next <= 5'd10);
-            response_packets <= response_packets + {2'd0, response_push & response_word[16]}
+            response_packets <= response_packets + {2'd0, response_store & response_data[16]}
                                                  - {2'd0, response_start};
         end
 
@@ -123,6 +140,7 @@ module usb_packets (
     localparam P_RESPOND  = 4'd4;
     localparam P_MASK     = 4'd5;
     localparam P_DISCARD  = 4'd6;
+    localparam P_DECODE   = 4'd7;
 
     localparam OP_WRITE    = 4'h1;
     localparam OP_READ     = 4'h2;
@@ -138,10 +156,12 @@ module usb_packets (
     reg [1:0]  argument_index;
     reg [1:0]  argument_last;
     reg [15:0] mask_remaining;
+    reg        mask_done;
     reg [9:0]  mask_row;
     reg        mask_failed;
     reg [4:0]  idle_cycles;
     reg [9:0]  bus_timer;
+    reg        bus_expired;
     reg [1:0]  answer_stable;
     reg [31:0] reply_data;
     reg [1:0]  reply_status;
@@ -149,20 +169,42 @@ module usb_packets (
     reg [2:0]  reply_last;
     reg        snapshot_request;
 
-    wire [3:0] opcode = header[15:12];
+    // Opcode decoded with the header
+    reg op_write;
+    reg op_read;
+    reg op_mask;
+    reg op_snapshot;
+    reg op_segment;
+    wire op_bus = op_write | op_read;
+
+    // Argument checks, registered in P_DECODE
+    reg argument_zero;
+    reg mask_over;
+    reg mask_empty;
 
     // MASK_ROW of the channel in argument 0
     wire [15:0] mask_address = {5'd0, {1'b0, argument[0][1:0]} + 3'd1, 8'h4C};
     wire [16:0] mask_end     = {1'b0, argument[1]} + {1'b0, argument[2]};
 
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            argument_zero <= 1'b1;
+            mask_over     <= 1'b0;
+            mask_empty    <= 1'b1;
+        end else begin
+            argument_zero <= (argument[0] == 16'd0);
+            mask_over     <= (mask_end > 17'd1024);
+            mask_empty    <= (argument[2] == 16'd0);
+        end
+
     // segment reads wait here while one read is open and one is queued
-    assign segment_place = (parse_state == P_DISPATCH) && (opcode == OP_SEGMENT) && segment_live &&
-                           segment_slot_free && (argument[0] != 16'd0);
+    assign segment_place = (parse_state == P_DISPATCH) && op_segment && segment_live &&
+                           segment_slot_free && !argument_zero;
     assign segment_count = argument[0];
 
     wire parse_pop = rx_valid && (parse_state == P_HEADER || parse_state == P_ARGUMENT ||
                                   parse_state == P_DISCARD ||
-                                  (parse_state == P_MASK && mask_remaining != 16'd0));
+                                  (parse_state == P_MASK && !mask_done));
     assign rx_pop = parse_pop;
 
     // A reply is written whole, so the space is checked before its first
@@ -172,35 +214,33 @@ module usb_packets (
     // reply words
     always @(*) begin
         response_word = 17'd0;
-        case (opcode)
-            OP_WRITE, OP_READ:
-                case (reply_index)
-                    3'd0: response_word = {1'b0, 4'h1, 2'd0, header[9:0]};
-                    3'd1: response_word = {1'b0, 16'd4};
-                    3'd2: response_word = {1'b0, argument[0]};
-                    3'd3: response_word = {1'b0, reply_data[15:0]};
-                    3'd4: response_word = {1'b0, reply_data[31:16]};
-                    default: response_word = {1'b1, 14'd0, reply_status};
-                endcase
-            OP_MASK:
-                case (reply_index)
-                    3'd0: response_word = {1'b0, 4'h5, argument[0][1:0], header[9:0]};
-                    3'd1: response_word = {1'b0, 16'd1};
-                    default: response_word = {1'b1, 14'd0, reply_status};
-                endcase
-            OP_SEGMENT:
-                case (reply_index)
-                    3'd0: response_word = {1'b0, 16'h4000};
-                    3'd1: response_word = {1'b0, 16'd1};
-                    default: response_word = {1'b1, 16'd1};
-                endcase
-            default:
-                case (reply_index)
-                    3'd0: response_word = {1'b0, 4'hF, 2'd0, header[9:0]};
-                    3'd1: response_word = {1'b0, 16'd1};
-                    default: response_word = {1'b1, header};
-                endcase
-        endcase
+        if (op_bus)
+            case (reply_index)
+                3'd0: response_word = {1'b0, 4'h1, 2'd0, header[9:0]};
+                3'd1: response_word = {1'b0, 16'd4};
+                3'd2: response_word = {1'b0, argument[0]};
+                3'd3: response_word = {1'b0, reply_data[15:0]};
+                3'd4: response_word = {1'b0, reply_data[31:16]};
+                default: response_word = {1'b1, 14'd0, reply_status};
+            endcase
+        else if (op_mask)
+            case (reply_index)
+                3'd0: response_word = {1'b0, 4'h5, argument[0][1:0], header[9:0]};
+                3'd1: response_word = {1'b0, 16'd1};
+                default: response_word = {1'b1, 14'd0, reply_status};
+            endcase
+        else if (op_segment)
+            case (reply_index)
+                3'd0: response_word = {1'b0, 16'h4000};
+                3'd1: response_word = {1'b0, 16'd1};
+                default: response_word = {1'b1, 16'd1};
+            endcase
+        else
+            case (reply_index)
+                3'd0: response_word = {1'b0, 4'hF, 2'd0, header[9:0]};
+                3'd1: response_word = {1'b0, 16'd1};
+                default: response_word = {1'b1, header};
+            endcase
     end
 
     wire answer_match = (answer_sync == bus_sequence) && bus_up_sync;
@@ -209,16 +249,23 @@ module usb_packets (
         if (rst) begin
             parse_state      <= P_HEADER;
             header           <= 16'h0000;
+            op_write         <= 1'b0;
+            op_read          <= 1'b0;
+            op_mask          <= 1'b0;
+            op_snapshot      <= 1'b0;
+            op_segment       <= 1'b0;
             argument[0]      <= 16'h0000;
             argument[1]      <= 16'h0000;
             argument[2]      <= 16'h0000;
             argument_index   <= 2'd0;
             argument_last    <= 2'd0;
             mask_remaining   <= 16'd0;
+            mask_done        <= 1'b1;
             mask_row         <= 10'd0;
             mask_failed      <= 1'b0;
             idle_cycles      <= 5'd0;
             bus_timer        <= 10'd0;
+            bus_expired      <= 1'b0;
             answer_stable    <= 2'd0;
             reply_data       <= 32'd0;
             reply_status     <= 2'd0;
@@ -236,6 +283,11 @@ module usb_packets (
                 P_HEADER:
                     if (rx_valid) begin
                         header         <= rx_data;
+                        op_write       <= (rx_data[15:12] == OP_WRITE);
+                        op_read        <= (rx_data[15:12] == OP_READ);
+                        op_mask        <= (rx_data[15:12] == OP_MASK);
+                        op_snapshot    <= (rx_data[15:12] == OP_SNAPSHOT);
+                        op_segment     <= (rx_data[15:12] == OP_SEGMENT);
                         argument_index <= 2'd0;
                         reply_index    <= 3'd0;
                         case (rx_data[15:12])
@@ -263,88 +315,92 @@ module usb_packets (
                         argument[argument_index] <= rx_data;
                         argument_index           <= argument_index + 2'd1;
                         if (argument_index == argument_last)
-                            parse_state <= P_DISPATCH;
+                            parse_state <= P_DECODE;
                     end
 
+                // argument checks settle
+                P_DECODE:
+                    parse_state <= P_DISPATCH;
+
                 P_DISPATCH:
-                    case (opcode)
-                        OP_WRITE, OP_READ: begin
-                            bus_address    <= argument[0];
-                            bus_write_data <= {argument[2], argument[1]};
-                            bus_write      <= (opcode == OP_WRITE);
-                            reply_data     <= (opcode == OP_WRITE) ? {argument[2], argument[1]} : 32'd0;
-                            reply_last     <= 3'd5;
-                            bus_timer      <= 10'd0;
-                            answer_stable  <= 2'd0;
-                            if (bus_up_sync) begin
-                                bus_sequence <= {bus_sequence[0], ~bus_sequence[1]};
-                                parse_state  <= P_BUS;
-                            end else begin
-                                reply_status <= 2'd1;
-                                parse_state  <= P_RESPOND;
-                            end
+                    if (op_bus) begin
+                        bus_address    <= argument[0];
+                        bus_write_data <= {argument[2], argument[1]};
+                        bus_write      <= op_write;
+                        reply_data     <= op_write ? {argument[2], argument[1]} : 32'd0;
+                        reply_last     <= 3'd5;
+                        bus_timer      <= 10'd0;
+                        bus_expired    <= 1'b0;
+                        answer_stable  <= 2'd0;
+                        if (bus_up_sync) begin
+                            bus_sequence <= {bus_sequence[0], ~bus_sequence[1]};
+                            parse_state  <= P_BUS;
+                        end else begin
+                            reply_status <= 2'd1;
+                            parse_state  <= P_RESPOND;
                         end
+                    end else if (op_mask) begin
                         // rows past the table are refused before any write
-                        OP_MASK: begin
-                            mask_remaining <= argument[2];
-                            mask_row       <= argument[1][9:0];
-                            mask_failed    <= (mask_end > 17'd1024);
-                            bus_address    <= mask_address;
-                            bus_write      <= 1'b1;
-                            reply_last     <= 3'd2;
-                            parse_state    <= P_MASK;
-                        end
-                        OP_SNAPSHOT: begin
-                            snapshot_request <= 1'b1;
-                            parse_state      <= P_HEADER;
-                        end
-                        OP_SEGMENT:
-                            if (!segment_live) begin
-                                reply_last  <= 3'd2;
-                                parse_state <= P_RESPOND;
-                            end else if (argument[0] == 16'd0 || segment_slot_free)
-                                parse_state <= P_HEADER;
-                        default: begin
+                        mask_remaining <= argument[2];
+                        mask_done      <= mask_empty;
+                        mask_row       <= argument[1][9:0];
+                        mask_failed    <= mask_over;
+                        bus_address    <= mask_address;
+                        bus_write      <= 1'b1;
+                        reply_last     <= 3'd2;
+                        parse_state    <= P_MASK;
+                    end else if (op_snapshot) begin
+                        snapshot_request <= 1'b1;
+                        parse_state      <= P_HEADER;
+                    end else if (op_segment) begin
+                        if (!segment_live) begin
                             reply_last  <= 3'd2;
                             parse_state <= P_RESPOND;
-                        end
-                    endcase
+                        end else if (argument_zero || segment_slot_free)
+                            parse_state <= P_HEADER;
+                    end else begin
+                        reply_last  <= 3'd2;
+                        parse_state <= P_RESPOND;
+                    end
 
                 // An answer counts once its sequence has matched for two
                 // cycles with the control domain up, which filters the
                 // transient of a control reset.
                 P_BUS: begin
                     bus_timer     <= bus_timer + 10'd1;
+                    bus_expired   <= (bus_timer == 10'h3FE);
                     answer_stable <= answer_match ? (answer_stable == 2'd2 ? 2'd2 : answer_stable + 2'd1) : 2'd0;
                     if (answer_match && answer_stable == 2'd2) begin
-                        if (opcode == OP_READ)
+                        if (op_read)
                             reply_data <= bus_read_data;
                         reply_status <= bus_status;
                         mask_failed  <= mask_failed | (bus_status != 2'd0);
-                        parse_state  <= (opcode == OP_MASK) ? P_MASK : P_RESPOND;
+                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
                     end else if (!bus_up_sync) begin
                         reply_status <= 2'd1;
                         mask_failed  <= 1'b1;
-                        parse_state  <= (opcode == OP_MASK) ? P_MASK : P_RESPOND;
-                    end else if (bus_timer == 10'h3FF) begin
+                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
+                    end else if (bus_expired) begin
                         reply_status <= 2'd2;
                         mask_failed  <= 1'b1;
-                        parse_state  <= (opcode == OP_MASK) ? P_MASK : P_RESPOND;
+                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
                     end
                 end
 
                 // One MASK_ROW write per row word. After a failed row the
                 // remaining words are only consumed.
                 P_MASK:
-                    if (mask_remaining == 16'd0) begin
+                    if (mask_done) begin
                         reply_status <= {1'b0, mask_failed};
                         parse_state  <= P_RESPOND;
                     end else if (rx_valid) begin
                         mask_remaining <= mask_remaining - 16'd1;
+                        mask_done      <= (mask_remaining == 16'd1);
                         if (!mask_failed) begin
                             bus_write_data <= {rx_data, 6'd0, mask_row};
                             mask_row       <= mask_row + 10'd1;
                             bus_timer      <= 10'd0;
+                            bus_expired    <= 1'b0;
                             answer_stable  <= 2'd0;
                             if (bus_up_sync) begin
                                 bus_sequence <= {bus_sequence[0], ~bus_sequence[1]};
@@ -358,8 +414,7 @@ module usb_packets (
                     if (response_push) begin
                         reply_index <= reply_index + 3'd1;
                         if (reply_index == reply_last)
-                            parse_state <= (opcode == OP_WRITE || opcode == OP_READ ||
-                                            opcode == OP_MASK  || opcode == OP_SEGMENT) ? P_HEADER : P_DISCARD;
+                            parse_state <= (op_bus || op_mask || op_segment) ? P_HEADER : P_DISCARD;
                         idle_cycles <= 5'd0;
                     end
 
@@ -400,9 +455,11 @@ module usb_packets (
     reg [15:0] chunk_sequence [0:3];
     reg [8:0]  packets_read;
     reg [10:0] read_pointer;
+    reg        packet_ready;
 
+    // The ready flag is a cycle old, so the arbiter rests for a cycle after
+    // each snapshot packet before it reads the flag again.
     wire snapshot_live = (fifo_state == F_RUN) || (fifo_state == F_DRAIN);
-    wire packet_ready  = snapshot_live && (packets_written != packets_read);
 
     // ========================================================================
     // Upstream arbiter
@@ -412,15 +469,18 @@ module usb_packets (
     localparam A_SNAPSHOT = 3'd2;
     localparam A_LOCAL    = 3'd3;
     localparam A_SEGMENT  = 3'd4;
+    localparam A_REST     = 3'd5;
 
     reg [2:0]  arbiter_state;
     reg [10:0] issue_pointer;
-    reg [8:0]  issue_count;
-    reg [8:0]  packet_words;
+    reg [8:0]  issue_left;
+    reg        issue_more;
     reg        ram_valid;
     reg        word_valid;
     reg [15:0] word_data;
-    reg [8:0]  word_index;
+    reg [1:0]  word_place;
+    reg [8:0]  words_left;
+    reg        left_one;
     reg [3:0]  packet_type;
     reg [1:0]  packet_channel;
     reg [1:0]  local_channel;
@@ -432,11 +492,14 @@ module usb_packets (
     // Words on their way to the transmit queue are counted with it, so a
     // source restarts as soon as the bridge takes a word. The flag is a
     // cycle old, so it leaves room for the word issued meanwhile.
-    wire [3:0] flight     = {3'd0, tx_push} + {3'd0, ram_valid} + {3'd0, word_valid} + {2'd0, segment_flight};
+    // The issue and end of a packet come from counters that run down from
+    // the length, so no compare with the length sits in front of them.
+    wire [3:0] flight      = {3'd0, tx_push} + {3'd0, ram_valid} + {3'd0, word_valid} + {2'd0, segment_flight};
     reg        tx_room;
-    wire       issue      = (arbiter_state == A_SNAPSHOT) && tx_room && (issue_count < packet_words);
-    wire [8:0] words_now  = (word_index == 9'd1) ? word_data[8:0] + 9'd2 : packet_words;
-    wire       word_final = word_valid && (word_index + 9'd1 == words_now);
+    wire       issue       = (arbiter_state == A_SNAPSHOT) && tx_room && issue_more;
+    wire       length_zero = (word_data[8:0] == 9'd0);
+    wire       length_word = word_valid && (word_place == 2'd1);
+    wire       word_final  = word_valid && ((word_place == 2'd1) ? length_zero : (word_place[1] && left_one));
 
     assign ram_read_enable  = issue;
     assign ram_read_address = issue_pointer[9:0];
@@ -470,12 +533,14 @@ module usb_packets (
             tx_room         <= 1'b0;
             arbiter_state   <= A_IDLE;
             issue_pointer   <= 11'd0;
-            issue_count     <= 9'd0;
-            packet_words    <= 9'd2;
+            issue_left      <= 9'd0;
+            issue_more      <= 1'b0;
             ram_valid       <= 1'b0;
             word_valid      <= 1'b0;
             word_data       <= 16'h0000;
-            word_index      <= 9'd0;
+            word_place      <= 2'd0;
+            words_left      <= 9'd0;
+            left_one        <= 1'b0;
             packet_type     <= 4'd0;
             packet_channel  <= 2'd0;
             local_channel   <= 2'd0;
@@ -490,6 +555,7 @@ module usb_packets (
             local_pending   <= 4'd0;
             packets_read    <= 9'd0;
             read_pointer    <= 11'd0;
+            packet_ready    <= 1'b0;
             read_pointer_gray <= 11'd0;
             snapshot_toggle <= 4'd0;
             for (k = 0; k < 4; k = k + 1)
@@ -501,17 +567,18 @@ module usb_packets (
             word_valid <= ram_valid;
             word_data  <= ram_read_data;
             read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
+            packet_ready      <= snapshot_live && (packets_written != packets_read);
 
             // arbiter
             case (arbiter_state)
                 A_IDLE:
                     if (response_packets != 3'd0)
                         arbiter_state <= A_RESPONSE;
-                    else if (packet_ready) begin
+                    else if (packet_ready && snapshot_live) begin
                         issue_pointer <= read_pointer;
-                        issue_count   <= 9'd0;
-                        packet_words  <= 9'd2;
-                        word_index    <= 9'd0;
+                        issue_left    <= 9'd2;
+                        issue_more    <= 1'b1;
+                        word_place    <= 2'd0;
                         arbiter_state <= A_SNAPSHOT;
                     end else if (local_ready) begin
                         local_channel <= local_next;
@@ -531,32 +598,45 @@ module usb_packets (
                 A_SNAPSHOT: begin
                     if (issue) begin
                         issue_pointer <= issue_pointer + 11'd1;
-                        issue_count   <= issue_count + 9'd1;
+                        issue_left    <= issue_left - 9'd1;
+                        issue_more    <= (issue_left != 9'd1);
+                    end
+                    if (length_word) begin
+                        issue_left <= word_data[8:0];
+                        issue_more <= !length_zero;
+                        words_left <= word_data[8:0];
+                        left_one   <= (word_data[8:0] == 9'd1);
+                    end else if (word_valid && word_place[1]) begin
+                        words_left <= words_left - 9'd1;
+                        left_one   <= (words_left == 9'd2);
                     end
                     if (word_valid) begin
                         tx_push      <= 1'b1;
                         tx_data      <= word_data;
                         read_pointer <= read_pointer + 11'd1;
-                        word_index   <= word_index + 9'd1;
-                        packet_words <= words_now;
-                        if (word_index == 9'd0) begin
+                        if (word_place != 2'd3)
+                            word_place <= word_place + 2'd1;
+                        if (word_place == 2'd0) begin
                             packet_type    <= word_data[15:12];
                             packet_channel <= word_data[11:10];
                         end
-                        if (word_index == 9'd2 && packet_type == 4'h2) begin
+                        if (word_place == 2'd2 && packet_type == 4'h2) begin
                             chunk_sequence[packet_channel] <= word_data;
                             chunk_sent[packet_channel]     <= 1'b1;
                         end
                     end
                     if (word_final) begin
                         packets_read  <= packets_read + 9'd1;
-                        arbiter_state <= A_IDLE;
+                        arbiter_state <= A_REST;
                         if (packet_type == 4'h3) begin
                             outstanding[packet_channel] <= 1'b0;
                             chunk_sent[packet_channel]  <= 1'b0;
                         end
                     end
                 end
+
+                A_REST:
+                    arbiter_state <= A_IDLE;
 
                 A_SEGMENT:
                     if (segment_valid) begin
@@ -601,7 +681,7 @@ module usb_packets (
                 end
 
                 F_DOWN:
-                    if (!online_sync && arbiter_state != A_SNAPSHOT) begin
+                    if (!online_sync && arbiter_state != A_SNAPSHOT && arbiter_state != A_REST) begin
                         read_pointer  <= 11'd0;
                         packets_read  <= 9'd0;
                         fifo_state    <= F_ZERO;
@@ -626,7 +706,7 @@ module usb_packets (
                         fifo_state <= F_DRAIN;
 
                 F_DRAIN:
-                    if (!packet_ready && arbiter_state != A_SNAPSHOT) begin
+                    if (!packet_ready && arbiter_state != A_SNAPSHOT && arbiter_state != A_REST) begin
                         local_pending <= local_pending | outstanding;
                         fifo_state    <= F_CUT;
                     end

@@ -76,6 +76,17 @@ trailer alone, and a snapshot whose chunks were forwarded before a `proc_clk`
 reset is closed by a trailer. Both carry flags `0x0090` (clock lost and cut).
 Bit 8 of the flags is set when at least one chunk of the snapshot was sent.
 
+The `usb_clk` side is pipelined so that no decision waits on a wide compare.
+The parser registers the opcode with the header and checks the arguments in a
+cycle of their own before it acts on them, and every reply word passes a
+register on its way into the response buffer. The published snapshot packet
+count is decoded into a register and compared into a registered ready flag,
+so the arbiter rests for one cycle after each snapshot packet before it reads
+that flag again. A snapshot packet is issued and ended by counters that run
+down from its length. Each of these stages adds one `usb_clk` cycle between
+packets and none inside a packet, which still moves a word on every edge
+that TXE_N allows.
+
 The packer writes a chunk as header, length (258), sequence, chunk index and
 256 data words. Its sequence is `snap_seq` of the channel as seen with the
 first drain word, so `snap_seq` must stay stable from `drain_start` to
