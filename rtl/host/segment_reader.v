@@ -26,7 +26,7 @@ module segment_reader (
     input  wire        tx_room,
     output wire [1:0]  flight,
     output reg         word_valid,
-    output reg  [15:0] word_data,
+    output wire [15:0] word_data,
     output reg         word_final
 );
 
@@ -115,6 +115,15 @@ module segment_reader (
     reg        ram_final;
     reg        word_high;
     reg        word_length;
+    reg        word_closing;
+    reg        close_header;
+    reg [31:0] ram_word;
+
+    // The memory output is registered as it comes, and the half is picked
+    // behind the register, because the clock-to-output of the memory leaves
+    // no time for logic in front of it.
+    assign word_data = word_closing ? (close_header ? 16'h4000 : 16'h0001) :
+                       word_high    ? ram_word[31:16] : ram_word[15:0];
 
     wire forward   = (link_state == G_RUN) && read_waiting && !read_open;
     wire zero_link = (link_state == G_DOWN) && !online_sync && !streaming;
@@ -153,9 +162,11 @@ module segment_reader (
             ram_length        <= 1'b0;
             ram_final         <= 1'b0;
             word_valid        <= 1'b0;
-            word_data         <= 16'h0000;
             word_high         <= 1'b0;
             word_length       <= 1'b0;
+            word_closing      <= 1'b0;
+            close_header      <= 1'b0;
+            ram_word          <= 32'd0;
             word_final        <= 1'b0;
         end else begin
             read_pointer_gray <= read_entry ^ (read_entry >> 1);
@@ -166,15 +177,16 @@ module segment_reader (
             ram_length <= (issue_index == 11'd1);
             ram_final  <= length_known && (issue_index + 11'd1 == packet_words);
 
+            ram_word     <= ram_read_data;
+            word_closing <= closing;
+            close_header <= (close_index == 2'd0);
             if (closing) begin
                 word_valid  <= tx_room;
-                word_data   <= (close_index == 2'd0) ? 16'h4000 : 16'h0001;
                 word_high   <= 1'b0;
                 word_length <= 1'b0;
                 word_final  <= tx_room && (close_index == 2'd2);
             end else begin
                 word_valid  <= ram_valid;
-                word_data   <= ram_high ? ram_read_data[31:16] : ram_read_data[15:0];
                 word_high   <= ram_high;
                 word_length <= ram_length;
                 word_final  <= ram_valid && ram_final;
@@ -203,12 +215,12 @@ module segment_reader (
                     issue_entry <= issue_entry + 11'd1;
             end
 
-            // length word
+            // length word, always the high half of the first entry
             if (word_valid && word_length && streaming) begin
-                packet_words  <= word_data[10:0] + 11'd2;
+                packet_words  <= ram_word[26:16] + 11'd2;
                 length_known  <= 1'b1;
                 issue_more    <= 1'b1;
-                packet_status <= (word_data == 16'd1);
+                packet_status <= (ram_word[31:16] == 16'd1);
             end
 
             if (entry_done)
