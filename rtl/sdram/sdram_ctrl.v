@@ -14,9 +14,8 @@ module sdram_ctrl #(
     input  wire         slot_waiting,
     output reg          slot_take,
     output reg          slot_finished,
-    output wire         slot_read,
-    output wire [8:0]   slot_address,
-    input  wire [31:0]  slot_data,
+    input  wire [31:0]  lower_half,
+    input  wire [31:0]  upper_half,
     input  wire [1:0]   slot_channel,
     input  wire [75:0]  slot_descriptor,
 
@@ -320,16 +319,58 @@ module sdram_ctrl #(
     wire [14:0] open_row     = descriptor ? table_row : row;
     wire [8:0]  first_column = descriptor ? {row[6:0], 2'b00} : 9'd0;
 
-    // Burst stop after the last word and precharge, in access steps
-    wire burst_stop = (state == WRITE_SEGMENT    && step == 10'd515) ||
-                      (state == WRITE_DESCRIPTOR && step == 10'd7)   ||
-                      (state == READ_DESCRIPTOR  && step == 10'd7)   ||
-                      (state == READ_SEGMENT     && step == 10'd515);
-    wire close_row  = (state == WRITE_SEGMENT    && step == 10'd517) ||
-                      (state == WRITE_DESCRIPTOR && step == 10'd9)   ||
-                      (state == READ_DESCRIPTOR  && step == 10'd10)  ||
-                      (state == READ_SEGMENT     && step == 10'd518);
+    // ------------------------------------------------------------------------
+    // Step flags
+    // ------------------------------------------------------------------------
+    // Every step that carries a command, write data or a read tag is flagged
+    // one cycle ahead, so the command decode starts from flops. An access
+    // changes state only at step 0, so the later flags are taken from the
+    // state and the step before. The read tag is {valid, sample, last,
+    // descriptor word}.
+    wire access = (state == WRITE_SEGMENT) | (state == WRITE_DESCRIPTOR) |
+                  (state == READ_DESCRIPTOR) | (state == READ_SEGMENT);
+    wire long   = (state == WRITE_SEGMENT) | (state == READ_SEGMENT);
 
+    reg       first_step;
+    reg       command_step;
+    reg       stop_step;
+    reg       close_step;
+    reg       data_step;
+    reg [4:0] tag;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            first_step   <= 1'b1;
+            command_step <= 1'b0;
+            stop_step    <= 1'b0;
+            close_step   <= 1'b0;
+            data_step    <= 1'b0;
+            tag          <= 5'd0;
+        end else begin
+            first_step   <= choose | at_last;
+            command_step <= (access | (state == AUTO_REFRESH)) & (step == 10'd2);
+
+            // burst stop after the last word, then precharge
+            stop_step  <= access & (long ? (step == 10'd514) : (step == 10'd6));
+            close_step <= ((state == WRITE_SEGMENT)    & (step == 10'd516)) |
+                          ((state == WRITE_DESCRIPTOR) & (step == 10'd8))   |
+                          ((state == READ_DESCRIPTOR)  & (step == 10'd9))   |
+                          ((state == READ_SEGMENT)     & (step == 10'd517));
+
+            data_step <= ((state == WRITE_SEGMENT)    & (step >= 10'd2) & (step <= 10'd513)) |
+                         ((state == WRITE_DESCRIPTOR) & (step >= 10'd2) & (step <= 10'd5));
+
+            if (state == READ_DESCRIPTOR && step >= 10'd2 && step <= 10'd5)
+                tag <= {3'b100, step[1:0] - 2'd2};
+            else if (state == READ_SEGMENT && step >= 10'd2 && step <= 10'd513)
+                tag <= {2'b11, step == 10'd513, 2'd0};
+            else
+                tag <= 5'd0;
+        end
+
+    // ------------------------------------------------------------------------
+    // Command decode
+    // ------------------------------------------------------------------------
     reg [3:0]  command;
     reg [1:0]  bank;
     reg [12:0] address;
@@ -340,36 +381,36 @@ module sdram_ctrl #(
         address = 13'd0;
         case (state)
             INIT_PRECHARGE:
-                if (step == 10'd0) begin
+                if (first_step) begin
                     command     = PRECHARGE;
                     address[10] = 1'b1;
                 end
             INIT_REFRESH:
-                if (step == 10'd0)
+                if (first_step)
                     command = REFRESH;
             INIT_MODE:
-                if (step == 10'd0) begin
+                if (first_step) begin
                     command = MODE;
                     bank    = 2'd0;
                     address = MODE_VALUE;
                 end
             AUTO_REFRESH:
-                if (step == 10'd0) begin
+                if (first_step) begin
                     command     = PRECHARGE;
                     address[10] = 1'b1;
-                end else if (step == 10'd3) begin
+                end else if (command_step) begin
                     command = REFRESH;
                 end
             WRITE_SEGMENT, WRITE_DESCRIPTOR, READ_DESCRIPTOR, READ_SEGMENT:
-                if (step == 10'd0) begin
+                if (first_step) begin
                     command = ACTIVE;
                     address = open_row[14:2];
-                end else if (step == 10'd3) begin
+                end else if (command_step) begin
                     command      = reading ? READ : WRITE;
                     address[8:0] = first_column;
-                end else if (burst_stop) begin
+                end else if (stop_step) begin
                     command = STOP;
-                end else if (close_row) begin
+                end else if (close_step) begin
                     command = PRECHARGE;
                 end
             default: ;
@@ -379,8 +420,9 @@ module sdram_ctrl #(
     // ------------------------------------------------------------------------
     // Write data
     // ------------------------------------------------------------------------
-    // Slot word i is fetched at step 1 + i and arrives two cycles later, in
-    // step with its WRITE or data cycle.
+    // Slot word i is in the store's halves in step 3 + i, in step with its
+    // WRITE or data cycle. The descriptor word and the choice between the two
+    // are registered a cycle ahead, which leaves one LUT before write_word.
     wire [75:0]  fields = slot_descriptor;
     wire [15:0]  flags  = {6'd0, fields[75], fields[74], 1'b0, fields[52:50],
                            fields[49:48], slot_channel};
@@ -388,20 +430,21 @@ module sdram_ctrl #(
                                      flags, fields[47:32],
                                      fields[31:0],
                                      segment_number};
-    wire [1:0]   descriptor_index = step[1:0] - 2'd3;
+    wire [1:0]   descriptor_ahead = step[1:0] - 2'd2;
     wire [31:0]  descriptor_word;
+    reg  [31:0]  descriptor_next;
+    reg          from_slot;
 
     select4 #(.WIDTH(32)) descriptor_select (
-        .select (descriptor_index),
+        .select (descriptor_ahead),
         .words  (descriptor_words),
         .chosen (descriptor_word)
     );
 
-    assign slot_read    = (state == WRITE_SEGMENT) & (step >= 10'd1) & (step <= 10'd512);
-    assign slot_address = step[8:0] - 9'd1;
-
-    wire drive = ((state == WRITE_SEGMENT)    & (step >= 10'd3) & (step <= 10'd514)) |
-                 ((state == WRITE_DESCRIPTOR) & (step >= 10'd3) & (step <= 10'd6));
+    always @(posedge clk) begin
+        descriptor_next <= descriptor_word;
+        from_slot       <= (state == WRITE_SEGMENT);
+    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -418,30 +461,23 @@ module sdram_ctrl #(
             dqm         <= {4{~ready}};
             ba          <= bank;
             a           <= address;
-            write_word  <= (state == WRITE_SEGMENT) ? slot_data : descriptor_word;
-            write_drive <= drive;
+            write_word  <= from_slot ? (lower_half | upper_half) : descriptor_next;
+            write_drive <= data_step;
         end
 
     // ========================================================================
     // Segment packets
     // ========================================================================
-    // Every read word carries a tag through a delay line as long as the path
-    // from the command decode to read_word. A tag is {valid, sample, last,
-    // descriptor word}. Only samples on their way count as FIFO traffic,
-    // because the descriptor of the next packet is read before it commits.
-    reg  [4:0]                tag;
+    // Every read word carries its tag through a delay line as long as the
+    // path from the command decode to read_word. Only samples on their way
+    // count as FIFO traffic, because the descriptor of the next packet is
+    // read before it commits.
     reg  [5*READ_LATENCY-1:0] tag_line;
     reg                       in_flight;
     wire [4:0]                arriving = tag_line[5*READ_LATENCY-1 -: 5];
     integer                   t;
 
     always @* begin
-        tag = 5'd0;
-        if (state == READ_DESCRIPTOR && step >= 10'd3 && step <= 10'd6)
-            tag = {3'b100, descriptor_index};
-        else if (state == READ_SEGMENT && step >= 10'd3 && step <= 10'd514)
-            tag = {2'b11, step == 10'd514, 2'd0};
-
         in_flight = 1'b0;
         for (t = 0; t < READ_LATENCY; t = t + 1)
             in_flight = in_flight | (tag_line[5*t+4] & tag_line[5*t+3]);

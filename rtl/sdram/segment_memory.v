@@ -59,9 +59,8 @@ module segment_memory #(
     wire        slot_waiting;
     wire        slot_take;
     wire        slot_finished;
-    wire        slot_read;
-    wire [8:0]  slot_address;
-    wire [31:0] slot_data;
+    wire [31:0] lower_half;
+    wire [31:0] upper_half;
     wire [1:0]  slot_channel;
     wire [75:0] slot_descriptor;
 
@@ -87,9 +86,8 @@ module segment_memory #(
         .slot_waiting     (slot_waiting),
         .slot_take        (slot_take),
         .slot_finished    (slot_finished),
-        .slot_read        (slot_read),
-        .slot_address     (slot_address),
-        .slot_data        (slot_data),
+        .lower_half       (lower_half),
+        .upper_half       (upper_half),
         .slot_channel     (slot_channel),
         .slot_descriptor  (slot_descriptor)
     );
@@ -118,9 +116,8 @@ module segment_memory #(
         .slot_waiting     (slot_waiting),
         .slot_take        (slot_take),
         .slot_finished    (slot_finished),
-        .slot_read        (slot_read),
-        .slot_address     (slot_address),
-        .slot_data        (slot_data),
+        .lower_half       (lower_half),
+        .upper_half       (upper_half),
         .slot_channel     (slot_channel),
         .slot_descriptor  (slot_descriptor),
         .seg_read_request (seg_read_request),

@@ -30,9 +30,8 @@ module segment_store (
     output wire         slot_waiting,
     input  wire         slot_take,
     input  wire         slot_finished,
-    input  wire         slot_read,
-    input  wire [8:0]   slot_address,
-    output wire [31:0]  slot_data,
+    output reg  [31:0]  lower_half,
+    output reg  [31:0]  upper_half,
     output reg  [1:0]   slot_channel,
     output reg  [75:0]  slot_descriptor
 );
@@ -111,6 +110,7 @@ module segment_store (
     wire [7:0]   captures;
     reg  [3:0]   fill_next;
     reg  [7:0]   selected;
+    reg  [7:0]   next_slot;
 
     genvar s;
     generate
@@ -328,22 +328,28 @@ module segment_store (
             // ----------------------------------------------------------------
             // Slot memory, 512 x 32
             // ----------------------------------------------------------------
-            // The output of every slot but the active one is held at zero,
-            // so the slot words are merged by an OR.
-            reg [31:0] memory [0:511];
-            reg [31:0] read_data;
-
-            always @(posedge proc_clk)
-                if (writes)
-                    memory[write_address] <= write_data;
+            // Each slot counts its own read address, so no address net spans
+            // the eight block RAMs. An idle slot rests at address 0 and reads
+            // it on every edge, so word 0 is already in the RAM at the take
+            // and the RAM's output register adds no cycle to the write.
+            reg  [8:0] read_address;
+            wire       starts = slot_take & next_slot[s];
 
             always @(posedge sdram_clk)
-                if (!selected[s])
-                    read_data <= 32'd0;
-                else if (slot_read)
-                    read_data <= memory[slot_address];
+                if (starts || selected[s])
+                    read_address <= read_address + 9'd1;
+                else
+                    read_address <= 9'd0;
 
-            assign read_words[32*s +: 32] = read_data;
+            slot_ram ram (
+                .write_clk     (proc_clk),
+                .write_enable  (writes),
+                .write_address (write_address),
+                .write_data    (write_data),
+                .read_clk      (sdram_clk),
+                .read_address  (read_address),
+                .read_data     (read_words[32*s +: 32])
+            );
         end
     endgenerate
 
@@ -381,52 +387,57 @@ module segment_store (
     // Every capture takes the next fill number, and the full slot with the
     // oldest number is written next. At most eight slots are full, so their
     // numbers lie within eight of each other and the 4-bit difference orders
-    // them. Full slots wait until the controller has set up the SDRAM, by
-    // which time a flag left over from before a reset of this side has long
-    // been cleared, and the slots filled while it was in reset are still
-    // written in their order.
-    wire [7:0] waiting = full_seen & ~finished & ~selected & {8{slot_accept}};
-    reg  [7:0] oldest;
-    reg  [2:0] next_slot;
-    reg        next_found;
-    reg  [2:0] oldest_slot;
-    integer    a;
-    integer    b;
+    // them, so exactly one waiting slot is the oldest. Full slots wait until
+    // the controller has set up the SDRAM, by which time a flag left over
+    // from before a reset of this side has long been cleared, and the slots
+    // filled while it was in reset are still written in their order.
+    //
+    // The order of every pair is registered first. A fill number is set at
+    // the same proc_clk edge as its full flag and is sampled again at every
+    // sdram_clk edge, so the order has settled when full_seen shows the slot.
+    wire [7:0]  waiting = full_seen & ~finished & ~selected & {8{slot_accept}};
+    reg  [63:0] order;
+    reg  [63:0] older;
+    reg  [7:0]  oldest;
+    reg         next_found;
+    integer     a;
+    integer     b;
 
     always @* begin
-        oldest      = waiting;
-        oldest_slot = 3'd0;
         for (a = 0; a < 8; a = a + 1) begin
             for (b = 0; b < 8; b = b + 1)
-                if (a != b && waiting[b] && fill_numbers[4*b+3 -: 4] - fill_numbers[4*a+3 -: 4] >= 4'd8)
-                    oldest[a] = 1'b0;
-            if (oldest[a])
-                oldest_slot = a[2:0];
+                order[8*a + b] = (a != b) &&
+                                 (fill_numbers[4*b+3 -: 4] - fill_numbers[4*a+3 -: 4] >= 4'd8);
+            oldest[a] = waiting[a] & ((waiting & older[8*a +: 8]) == 8'd0);
         end
     end
+
+    always @(posedge sdram_clk)
+        older <= order;
 
     integer q;
 
     always @(posedge sdram_clk or posedge sdram_rst)
         if (sdram_rst) begin
-            next_slot  <= 3'd0;
+            next_slot  <= 8'd0;
             next_found <= 1'b0;
             finished   <= 8'd0;
             active     <= 3'd0;
             selected   <= 8'd0;
         end else begin
-            next_slot  <= oldest_slot;
+            next_slot  <= oldest;
             next_found <= (waiting != 8'd0);
 
             if (slot_take) begin
-                active   <= next_slot;
-                selected <= 8'd1 << next_slot;
+                active   <= {|next_slot[7:4], |{next_slot[7:6], next_slot[3:2]},
+                             |{next_slot[7], next_slot[5], next_slot[3], next_slot[1]}};
+                selected <= next_slot;
             end else if (slot_finished) begin
                 selected <= 8'd0;
             end
 
             for (q = 0; q < 8; q = q + 1)
-                if (slot_finished && active == q[2:0])
+                if (slot_finished && selected[q])
                     finished[q] <= 1'b1;
                 else if (!full_seen[q])
                     finished[q] <= 1'b0;
@@ -440,22 +451,28 @@ module segment_store (
     // The descriptor of the active slot is stable from its capture until the
     // slot is free again, so its asynchronous read is sampled here freely.
     //
-    // The slot words are merged in two halves of four before the register,
-    // which keeps one LUT between the block RAM output and a flop. The last
-    // OR is left to the logic that takes slot_data.
+    // The active slot's word is picked in two halves of four, and the last
+    // OR is left to the controller's write data register. Word i of the slot
+    // is in the halves in step 3 + i of the write.
     wire [77:0] active_descriptor = descriptors[active];
-    reg  [31:0] lower_half;
-    reg  [31:0] upper_half;
+    reg  [31:0] lower_pick;
+    reg  [31:0] upper_pick;
+    integer     h;
+
+    always @* begin
+        lower_pick = 32'd0;
+        upper_pick = 32'd0;
+        for (h = 0; h < 4; h = h + 1) begin
+            lower_pick = lower_pick | (read_words[32*h +: 32]       & {32{selected[h]}});
+            upper_pick = upper_pick | (read_words[32*(h + 4) +: 32] & {32{selected[h + 4]}});
+        end
+    end
 
     always @(posedge sdram_clk) begin
-        lower_half      <= read_words[31:0]    | read_words[63:32]  |
-                           read_words[95:64]   | read_words[127:96];
-        upper_half      <= read_words[159:128] | read_words[191:160] |
-                           read_words[223:192] | read_words[255:224];
+        lower_half      <= lower_pick;
+        upper_half      <= upper_pick;
         slot_channel    <= active_descriptor[77:76];
         slot_descriptor <= active_descriptor[75:0];
     end
-
-    assign slot_data = lower_half | upper_half;
 
 endmodule
