@@ -446,6 +446,9 @@ module sdram_ctrl #(
         from_slot       <= (state == WRITE_SEGMENT);
     end
 
+    // cs_n is low in every cycle after the reset, the same flop as the pin
+    // reset copies of sdram_io, and keep stops yosys merging it into one.
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
             cke         <= 1'b0;

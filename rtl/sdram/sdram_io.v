@@ -59,7 +59,7 @@ module sdram_io (
     // sdram_rst lasts at least two sdram_clk edges after its source is
     // released, which fill the stages with the controller's idle outputs,
     // and the pin registers hold the pins idle meanwhile.
-    localparam [23:0] COMMAND_IDLE = {1'b0, 4'b1111, 4'b1111, 2'b00, 13'd0};
+    localparam [10:0] COMMAND_IDLE = {1'b0, 4'b1111, 4'b1111, 2'b00};
 
     wire [23:0] command = {cke, cs_n, ras_n, cas_n, we_n, dqm, ba, a};
     wire [23:0] command_staged;
@@ -80,12 +80,42 @@ module sdram_io (
         end
     endgenerate
 
-    sdram_pin_register #(.WIDTH(24), .RESET_VALUE(COMMAND_IDLE)) command_pins (
+    // The pin registers of each edge take their reset from a flop of their
+    // own, set by sdram_rst and released one cycle after it, which the
+    // placer puts beside them. The long route then ends at one flop instead
+    // of at every I/O cell, and the pins leave reset one cycle later. The
+    // copies carry keep, because they would otherwise be merged with each
+    // other and with cs_n of the controller.
+    reg command_reset;
+    reg address_reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            command_reset <= 1'b1;
+        else
+            command_reset <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            address_reset <= 1'b1;
+        else
+            address_reset <= 1'b0;
+
+    sdram_pin_register #(.WIDTH(11), .RESET_VALUE(COMMAND_IDLE)) command_pins (
         .clk (clk),
-        .rst (rst),
-        .d   (command_staged),
+        .rst (command_reset),
+        .d   (command_staged[23:13]),
         .q   ({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-               sdram_dqm, sdram_ba, sdram_a})
+               sdram_dqm, sdram_ba})
+    );
+
+    sdram_pin_register #(.WIDTH(13)) address_pins (
+        .clk (clk),
+        .rst (address_reset),
+        .d   (command_staged[12:0]),
+        .q   (sdram_a)
     );
 
     // ------------------------------------------------------------------------
