@@ -86,6 +86,9 @@ module sdram_ctrl #(
     // ========================================================================
     // Sequencer
     // ========================================================================
+    // The state is recoded one-hot, which takes its decode off the command
+    // and choice paths. yosys warns that the recoding may cost area.
+    (* fsm_encoding = "one-hot" *)
     reg  [3:0]  state;
     reg  [9:0]  step;
     reg  [9:0]  before_last;
