@@ -18,7 +18,7 @@ module lane_trainer #(
     output reg  [7:0]  delay_move,
     output wire        delay_direction,
     output reg  [7:0]  slip,
-    output wire [55:0] lane_taps,
+    output reg  [55:0] lane_taps,
     output reg         trained,
     output reg         train_failed
 );
@@ -94,16 +94,40 @@ module lane_trainer #(
     reg [7:0]  lane_head;
     reg [7:0]  group;
     reg        rotate;
+    reg        score_step;
+    reg        centre_step;
+    reg        sum_step;
     reg        narrow;
 
-    wire [7:0] head_run    = run_length[7:0];
-    wire [7:0] head_best   = best_length[7:0];
-    wire [6:0] head_end    = best_end[6:0];
-    wire [7:0] grown       = head_run + 8'd1;
-    wire       head_fails  = lane_fail[0];
-    wire       record      = !head_fails && grown > head_best;
-    wire [6:0] half_width  = head_best[7:1] - {6'd0, ~head_best[0]};
-    wire [6:0] head_centre = head_end - half_width;
+    wire [7:0] head_run   = run_length[7:0];
+    wire [7:0] head_best  = best_length[7:0];
+    wire [6:0] head_end   = best_end[6:0];
+    wire [7:0] grown      = head_run + 8'd1;
+    wire [6:0] half_width = head_best[7:1] - {6'd0, ~head_best[0]};
+
+    // Head results, registered
+    // The scorer's results are registered from a head that has stood still
+    // for a cycle, so the sequencer rotates at most every other cycle and
+    // the compares never reach the wide record enables directly.
+    reg [7:0] score_run;
+    reg       score_record;
+    reg [6:0] score_centre;
+    reg       score_narrow;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            score_run    <= 8'd0;
+            score_record <= 1'b0;
+            score_centre <= 7'd0;
+            score_narrow <= 1'b0;
+        end else begin
+            score_run    <= lane_fail[0] ? 8'd0 : grown;
+            score_record <= !lane_fail[0] && grown > head_best;
+            score_centre <= head_end - half_width;
+            score_narrow <= head_best < MIN_WINDOW[7:0];
+        end
+
+    wire take_record = score_step && score_record;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -113,36 +137,46 @@ module lane_trainer #(
             lane_head   <= 8'd1;
         end else if (rotate) begin
             lane_head   <= {lane_head[6:0], lane_head[7]};
-            best_end    <= {(state == S_SCORE && record) ? tap : head_end, best_end[55:7]};
-            if (state == S_SCORE) begin
-                run_length  <= {head_fails ? 8'd0 : grown, run_length[63:8]};
-                best_length <= {record ? grown : head_best, best_length[63:8]};
-            end else begin
-                run_length  <= {head_run, run_length[63:8]};
-                best_length <= {head_best, best_length[63:8]};
-            end
+            run_length  <= {score_step  ? score_run : head_run,  run_length[63:8]};
+            best_length <= {take_record ? score_run : head_best, best_length[63:8]};
+            best_end    <= {take_record ? tap       : head_end,  best_end[55:7]};
         end
 
     // ------------------------------------------------------------------------
     // Centres and taps
     // ------------------------------------------------------------------------
     // Every centre reads 127 until the sweep ends, so a lane's tap is the
-    // smaller of the common step count and its centre throughout.
-    reg  [55:0] centre;
-    wire [7:0]  below;
+    // smaller of the common step count and its centre throughout. The
+    // compare is registered, and the centring reads it at least three cycles
+    // after the last change of tap or centre.
+    reg [55:0] centre;
+    reg [7:0]  below;
+    reg        any_below;
 
     generate
         for (b = 0; b < 8; b = b + 1) begin : lane_tap
-            always @(posedge clk or posedge rst)
-                if (rst)
-                    centre[7*b+6:7*b] <= LAST_TAP;
-                else if (state == S_CENTRES && rotate && lane_head[b])
-                    centre[7*b+6:7*b] <= head_centre;
+            wire [6:0] lane_centre = centre[7*b+6:7*b];
+            wire       lane_below  = tap < lane_centre;
 
-            assign below[b]             = tap < centre[7*b+6:7*b];
-            assign lane_taps[7*b+6:7*b] = below[b] ? tap : centre[7*b+6:7*b];
+            always @(posedge clk or posedge rst)
+                if (rst) begin
+                    centre[7*b+6:7*b]    <= LAST_TAP;
+                    below[b]             <= 1'b0;
+                    lane_taps[7*b+6:7*b] <= 7'd0;
+                end else begin
+                    if (centre_step && lane_head[b])
+                        centre[7*b+6:7*b] <= score_centre;
+                    below[b]             <= lane_below;
+                    lane_taps[7*b+6:7*b] <= lane_below ? tap : lane_centre;
+                end
         end
     endgenerate
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            any_below <= 1'b0;
+        else
+            any_below <= below != 8'd0;
 
     // ------------------------------------------------------------------------
     // Slip decision
@@ -157,14 +191,39 @@ module lane_trainer #(
     reg  [9:0]  inverted_sum;
     reg  [9:0]  other_sum;
     reg  [3:0]  inverted_count;
+    reg  [3:0]  inverted_steps;
+    reg  [3:0]  other_steps;
     reg  [12:0] inverted_product;
     reg  [12:0] other_product;
+    reg         inverted_late;
 
-    wire [3:0] other_count = 4'd8 - inverted_count;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            inverted_late <= 1'b0;
+        else
+            inverted_late <= inverted_product > other_product;
+
+    // ------------------------------------------------------------------------
+    // Pattern check and tap limit
+    // ------------------------------------------------------------------------
+    reg word_good;
+    reg last_tap;
+    reg checking;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            word_good <= 1'b0;
+            last_tap  <= 1'b0;
+        end else begin
+            word_good <= capture_word == WORD_EVEN || capture_word == WORD_ODD;
+            last_tap  <= tap == LAST_TAP;
+        end
 
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
+    // The scoring, centre and sum passes take sixteen cycles and rotate on
+    // the odd ones, each from results registered in the even cycle before.
     always @(posedge clk or posedge rst)
         if (rst) begin
             state            <= S_START;
@@ -173,7 +232,11 @@ module lane_trainer #(
             sweeping         <= 1'b0;
             tap              <= 7'd0;
             rotate           <= 1'b0;
+            score_step       <= 1'b0;
+            centre_step      <= 1'b0;
+            sum_step         <= 1'b0;
             narrow           <= 1'b0;
+            checking         <= 1'b0;
             test_pattern     <= 1'b0;
             delay_loadn      <= 1'b0;
             delay_move       <= 8'd0;
@@ -186,10 +249,15 @@ module lane_trainer #(
             inverted_sum     <= 10'd0;
             other_sum        <= 10'd0;
             inverted_count   <= 4'd0;
+            inverted_steps   <= 4'd0;
+            other_steps      <= 4'd0;
             inverted_product <= 13'd0;
             other_product    <= 13'd0;
         end else begin
-            rotate <= 1'b0;
+            rotate      <= 1'b0;
+            score_step  <= 1'b0;
+            centre_step <= 1'b0;
+            sum_step    <= 1'b0;
 
             case (state)
 
@@ -222,29 +290,31 @@ module lane_trainer #(
                 S_DWELL: begin
                     lane_fail <= lane_fail | ~alternating;
                     if (count == DWELL[8:0] - 9'd1) begin
-                        count  <= 9'd0;
-                        rotate <= 1'b1;
-                        state  <= S_SCORE;
+                        count <= 9'd0;
+                        state <= S_SCORE;
                     end else begin
                         count <= count + 9'd1;
                     end
                 end
 
                 S_SCORE: begin
-                    lane_fail <= {lane_fail[0], lane_fail[7:1]};
-                    if (count != 9'd7) begin
-                        count  <= count + 9'd1;
-                        rotate <= 1'b1;
-                    end else if (tap == LAST_TAP) begin
-                        count    <= 9'd0;
-                        sweeping <= 1'b0;
-                        rotate   <= 1'b1;
-                        state    <= S_CENTRES;
-                    end else begin
-                        count           <= 9'd0;
-                        delay_move      <= 8'hFF;
-                        next_after_move <= S_SETTLE;
-                        state           <= S_MOVE_HIGH;
+                    count <= count + 9'd1;
+                    if (!count[0]) begin
+                        rotate     <= 1'b1;
+                        score_step <= 1'b1;
+                    end
+                    if (rotate)
+                        lane_fail <= {lane_fail[0], lane_fail[7:1]};
+                    if (count == 9'd15) begin
+                        count <= 9'd0;
+                        if (last_tap) begin
+                            sweeping <= 1'b0;
+                            state    <= S_CENTRES;
+                        end else begin
+                            delay_move      <= 8'hFF;
+                            next_after_move <= S_SETTLE;
+                            state           <= S_MOVE_HIGH;
+                        end
                     end
                 end
 
@@ -271,12 +341,14 @@ module lane_trainer #(
 
                 // centre of every widest window
                 S_CENTRES: begin
-                    if (head_best < MIN_WINDOW[7:0])
+                    count <= count + 9'd1;
+                    if (!count[0]) begin
+                        rotate      <= 1'b1;
+                        centre_step <= 1'b1;
+                    end
+                    if (centre_step && score_narrow)
                         narrow <= 1'b1;
-                    if (count != 9'd7) begin
-                        count  <= count + 9'd1;
-                        rotate <= 1'b1;
-                    end else begin
+                    if (count == 9'd15) begin
                         count       <= 9'd0;
                         tap         <= 7'd0;
                         delay_loadn <= 1'b0;
@@ -291,7 +363,7 @@ module lane_trainer #(
                     end else if (count != 9'd3) begin
                         delay_loadn <= 1'b1;
                         count       <= count + 9'd1;
-                    end else if (below == 8'd0) begin
+                    end else if (!any_below) begin
                         count <= 9'd0;
                         state <= S_SETTLE;
                     end else begin
@@ -306,35 +378,47 @@ module lane_trainer #(
                 S_ORDER: begin
                     inverted <= parity ^ {8{parity[0]}};
                     group    <= parity ^ {8{parity[0]}};
-                    rotate   <= 1'b1;
                     state    <= S_SUMS;
                 end
 
                 S_SUMS: begin
-                    group <= {group[0], group[7:1]};
-                    if (group[0]) begin
-                        inverted_sum   <= inverted_sum + {3'd0, head_centre};
-                        inverted_count <= inverted_count + 4'd1;
-                    end else begin
-                        other_sum <= other_sum + {3'd0, head_centre};
+                    count <= count + 9'd1;
+                    if (!count[0]) begin
+                        rotate   <= 1'b1;
+                        sum_step <= 1'b1;
                     end
-                    if (count != 9'd7) begin
-                        count  <= count + 9'd1;
-                        rotate <= 1'b1;
-                    end else begin
+                    if (sum_step) begin
+                        group <= {group[0], group[7:1]};
+                        if (group[0]) begin
+                            inverted_sum   <= inverted_sum + {3'd0, score_centre};
+                            inverted_count <= inverted_count + 4'd1;
+                        end else begin
+                            other_sum <= other_sum + {3'd0, score_centre};
+                        end
+                    end
+                    if (count == 9'd15) begin
                         count <= 9'd0;
                         state <= S_PRODUCTS;
                     end
                 end
 
+                // products by repeated addition
                 S_PRODUCTS: begin
-                    if (count[3:0] < other_count)
-                        inverted_product <= inverted_product + {3'd0, inverted_sum};
-                    if (count[3:0] < inverted_count)
-                        other_product <= other_product + {3'd0, other_sum};
-                    if (count != 9'd7) begin
-                        count <= count + 9'd1;
+                    count <= count + 9'd1;
+                    if (count == 9'd0) begin
+                        inverted_steps <= 4'd8 - inverted_count;
+                        other_steps    <= inverted_count;
                     end else begin
+                        if (inverted_steps != 4'd0) begin
+                            inverted_product <= inverted_product + {3'd0, inverted_sum};
+                            inverted_steps   <= inverted_steps - 4'd1;
+                        end
+                        if (other_steps != 4'd0) begin
+                            other_product <= other_product + {3'd0, other_sum};
+                            other_steps   <= other_steps - 4'd1;
+                        end
+                    end
+                    if (count == 9'd8) begin
                         count <= 9'd0;
                         state <= S_VERIFY;
                     end
@@ -342,9 +426,13 @@ module lane_trainer #(
 
                 // whole words against the pattern
                 S_VERIFY: begin
-                    if (count == 9'd0)
-                        slip <= (inverted_product > other_product) ? ~inverted : inverted;
-                    if (count == SETTLE[8:0] + DWELL[8:0]) begin
+                    if (count == 9'd1)
+                        slip <= inverted_late ? ~inverted : inverted;
+                    if (count == SETTLE[8:0] + 9'd1)
+                        checking <= 1'b1;
+                    if (count == SETTLE[8:0] + DWELL[8:0])
+                        checking <= 1'b0;
+                    if (count == SETTLE[8:0] + DWELL[8:0] + 9'd1) begin
                         count        <= 9'd0;
                         test_pattern <= 1'b0;
                         state        <= (lane_fail == 8'd0) ? S_RELEASE : S_FAILED;
@@ -352,8 +440,7 @@ module lane_trainer #(
                         count <= count + 9'd1;
                         if (count == SETTLE[8:0])
                             lane_fail <= 8'd0;
-                        else if (count > SETTLE[8:0] && capture_word != WORD_EVEN
-                                 && capture_word != WORD_ODD)
+                        else if (checking && !word_good)
                             lane_fail <= 8'hFF;
                     end
                 end
