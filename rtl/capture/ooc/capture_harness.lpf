@@ -2,7 +2,7 @@
 # capture_harness.lpf : ADC 0 pins and timing targets of the harness
 # ============================================================================
 FREQUENCY PORT "adc_clk"              210 MHZ;
-FREQUENCY NET  "sclk"                 140 MHZ;
+FREQUENCY NET  "sclk"                 180 MHZ;
 FREQUENCY PORT "proc_clk_pin"          93 MHZ;
 
 LOCATE COMP "adc_clk"            SITE "N6";

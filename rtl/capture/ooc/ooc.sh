@@ -5,7 +5,8 @@
 set -euo pipefail
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 here=$root/rtl/capture/ooc
-out=$root/build/capture/ooc
+seed=${SEED:-1}
+out=${OOC_OUT:-$root/build/capture/ooc/s$seed}
 mkdir -p "$out"
 cd "$out"
 export TMPDIR=/tmp
@@ -16,11 +17,16 @@ yosys -q -l synth.log -p "read_verilog $root/rtl/common/sync_bit.v $root/rtl/com
     $root/rtl/capture/gearbox.v $here/capture_harness.v; \
     synth_ecp5 -nowidelut -top capture_harness -json harness.json; tee -o stat.txt stat"
 
+# Constraints, adc_sclk held to 180 MHz on grade 8 and 165 MHz on grade 7
+lpf=${CAPTURE_LPF:-$here/capture_harness.lpf}
+cp "$lpf" g8.lpf
+sed -E 's/^(FREQUENCY NET +"sclk" +)180 MHZ/\1165 MHZ/' "$lpf" > g7.lpf
+
 # Place and route, both grades side by side
 status=0
 for speed in 8 7; do
-    nextpnr-ecp5 --85k --package CABGA554 --speed $speed --seed 1 --json harness.json \
-        --lpf "${CAPTURE_LPF:-$here/capture_harness.lpf}" --report g$speed.json --log g$speed.log > /dev/null 2>&1 &
+    nextpnr-ecp5 --85k --package CABGA554 --speed $speed --seed $seed --json harness.json \
+        --lpf g$speed.lpf --report g$speed.json --log g$speed.log > /dev/null 2>&1 &
 done
 for job in $(jobs -p); do
     wait "$job" || status=1
