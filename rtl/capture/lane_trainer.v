@@ -50,8 +50,10 @@ module lane_trainer #(
 
     assign delay_direction = 1'b0;
 
+    // The state after a MOVE pulse is picked by the centring flag, so state
+    // takes constants only and synthesis can recode it one-hot.
     reg [3:0] state;
-    reg [3:0] next_after_move;
+    reg       centring;
     reg [8:0] count;
     reg       sweeping;
     reg [6:0] tap;
@@ -220,6 +222,25 @@ module lane_trainer #(
         end
 
     // ------------------------------------------------------------------------
+    // MOVE outputs
+    // ------------------------------------------------------------------------
+    // The sequencer decides each change of MOVE a cycle ahead, so the
+    // outputs load from three registered strobes.
+    reg move_all;
+    reg move_clear;
+    reg move_below;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            delay_move <= 8'd0;
+        else if (move_all)
+            delay_move <= 8'hFF;
+        else if (move_clear)
+            delay_move <= 8'd0;
+        else if (move_below)
+            delay_move <= below;
+
+    // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
     // The scoring, centre and sum passes take sixteen cycles and rotate on
@@ -227,7 +248,7 @@ module lane_trainer #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             state            <= S_START;
-            next_after_move  <= S_SETTLE;
+            centring         <= 1'b0;
             count            <= 9'd0;
             sweeping         <= 1'b0;
             tap              <= 7'd0;
@@ -235,11 +256,13 @@ module lane_trainer #(
             score_step       <= 1'b0;
             centre_step      <= 1'b0;
             sum_step         <= 1'b0;
+            move_all         <= 1'b0;
+            move_clear       <= 1'b0;
+            move_below       <= 1'b0;
             narrow           <= 1'b0;
             checking         <= 1'b0;
             test_pattern     <= 1'b0;
             delay_loadn      <= 1'b0;
-            delay_move       <= 8'd0;
             slip             <= 8'd0;
             trained          <= 1'b0;
             train_failed     <= 1'b0;
@@ -258,6 +281,9 @@ module lane_trainer #(
             score_step  <= 1'b0;
             centre_step <= 1'b0;
             sum_step    <= 1'b0;
+            move_all    <= 1'b0;
+            move_clear  <= 1'b0;
+            move_below  <= 1'b0;
 
             case (state)
 
@@ -305,15 +331,16 @@ module lane_trainer #(
                     end
                     if (rotate)
                         lane_fail <= {lane_fail[0], lane_fail[7:1]};
+                    if (count == 9'd14 && !last_tap)
+                        move_all <= 1'b1;
                     if (count == 9'd15) begin
                         count <= 9'd0;
                         if (last_tap) begin
                             sweeping <= 1'b0;
                             state    <= S_CENTRES;
                         end else begin
-                            delay_move      <= 8'hFF;
-                            next_after_move <= S_SETTLE;
-                            state           <= S_MOVE_HIGH;
+                            centring <= 1'b0;
+                            state    <= S_MOVE_HIGH;
                         end
                     end
                 end
@@ -321,19 +348,19 @@ module lane_trainer #(
                 // MOVE pulse, the common step count follows its rising edge
                 S_MOVE_HIGH: begin
                     if (count == 9'd1) begin
-                        count <= 9'd0;
-                        tap   <= tap + 7'd1;
-                        state <= S_MOVE_LOW;
+                        move_clear <= 1'b1;
+                        count      <= 9'd0;
+                        tap        <= tap + 7'd1;
+                        state      <= S_MOVE_LOW;
                     end else begin
                         count <= count + 9'd1;
                     end
                 end
 
                 S_MOVE_LOW: begin
-                    delay_move <= 8'd0;
                     if (count == 9'd1) begin
                         count <= 9'd0;
-                        state <= next_after_move;
+                        state <= centring ? S_CENTRE : S_SETTLE;
                     end else begin
                         count <= count + 9'd1;
                     end
@@ -361,16 +388,17 @@ module lane_trainer #(
                     if (narrow) begin
                         state <= S_FAILED;
                     end else if (count != 9'd3) begin
+                        if (count == 9'd2 && any_below)
+                            move_below <= 1'b1;
                         delay_loadn <= 1'b1;
                         count       <= count + 9'd1;
                     end else if (!any_below) begin
                         count <= 9'd0;
                         state <= S_SETTLE;
                     end else begin
-                        count           <= 9'd0;
-                        delay_move      <= below;
-                        next_after_move <= S_CENTRE;
-                        state           <= S_MOVE_HIGH;
+                        count    <= 9'd0;
+                        centring <= 1'b1;
+                        state    <= S_MOVE_HIGH;
                     end
                 end
 
