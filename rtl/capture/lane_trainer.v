@@ -149,8 +149,8 @@ module lane_trainer #(
     // ------------------------------------------------------------------------
     // Every centre reads 127 until the sweep ends, so a lane's tap is the
     // smaller of the common step count and its centre throughout. The
-    // compare is registered, and the centring reads it at least three cycles
-    // after the last change of tap or centre.
+    // compare and its OR are registered, and the centring reads them no
+    // sooner than two cycles after the last change of tap or centre.
     reg [55:0] centre;
     reg [7:0]  below;
     reg        any_below;
