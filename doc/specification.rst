@@ -988,6 +988,18 @@ resumes with the host's settings after a clock loss. ``settings_rst`` is held
 from the board reset until ``READY[0]`` is seen again, because ``proc_clk``
 stops while the board reset holds PLL P.
 
+Each channel reset synchronizer drives only register copies: one for the
+capture's gearbox side, one each for the loop, lock detector, mapper, mask
+test and channel registers, and in the accumulator one per lane cache, bank,
+sweep, flush queue and control group. Every copy is set asynchronously by the
+synchronizer output and samples it, so all units of a channel leave reset in
+the same ``proc_clk`` cycle, one cycle after the synchronizer releases. A copy
+is never taken from another copy, because independent stages could release a
+cycle apart. The copies carry ``keep``, so synthesis does not merge them back
+into one net that spans the die. The SDRAM command, bank and address pin
+registers likewise take their reset from two copies of ``sdram_rst`` of their
+own, released one ``sdram_clk`` cycle after it.
+
 4.4 Ready bits
 --------------
 
@@ -1067,19 +1079,19 @@ sysCLOCK PLL Timing).
      - none
      - 5.12 us
    * - Lane training (section 5.2)
-     - 0.10 ms
-     - 0.10 ms
+     - 0.14 ms
+     - 0.14 ms
    * - Release, FIFO fill, clear of both sides
      - 8 us
      - 8 us
    * - Total
-     - 0.15 ms
-     - 15.15 ms
+     - 0.19 ms
+     - 15.19 ms
 
-Channels fed by ADC 1 to 3 resume in 0.15 ms, inside 10 ms. For ADC 0 the
+Channels fed by ADC 1 to 3 resume in 0.19 ms, inside 10 ms. For ADC 0 the
 data sheet's maximum lock time alone exceeds the 10 ms. The specification's
 10 ms is kept, the resume after a loss of ADC 0 or PLL P meets it only when
-PLL P locks within 9.85 ms, and the arithmetic above is recorded as a known
+PLL P locks within 9.81 ms, and the arithmetic above is recorded as a known
 issue. Lock of the recovery loop follows the release (section 2.12) and is not
 part of the resume time.
 
@@ -1233,14 +1245,17 @@ after training, and then the test-pattern pin goes low and samples flow.
 
 With a tap of 25 ps (assumed, ECP5 and ECP5-5G High-Speed I/O Interface,
 input delay), 128 taps span 3.2 ns, or 1.34 unit intervals of 2.381 ns, so the
-sweep always covers a whole eye and at least one transition. Training takes
+sweep always covers a whole eye and at least one transition. Each tap takes
+101 ``adc_sclk`` cycles: 17 of settling, 64 of dwell, 16 to score the eight
+lanes and 4 for the MOVE pulse. The trainer registers every compare a cycle
+before it is used, which costs the extra scoring cycles. The sweep takes
 
 .. code-block:: text
 
-   128 taps * (16 + 64) cycles / 105 MHz = 97.5 us
+   128 taps * 101 cycles / 105 MHz = 123.1 us
 
-plus the two holds of 256 cycles and a few hundred cycles for the centring
-and the order check.
+With the two holds of 256 cycles, the centring (up to 120 steps of 8 cycles)
+and the order check, training takes at most 14,543 cycles, or 138.5 us.
 
 5.3 Sample FIFO
 ---------------
@@ -1501,7 +1516,11 @@ One channel can copy 70 MHz / 512 = 136,718 segments a second.
 The store has eight slots of 2 KB, one 512 x 36 block RAM each, written on
 ``proc_clk`` and read on ``sdram_clk``. Each slot RAM has its own write port,
 which takes the words of the slot's owner channel, so four channels can copy
-at once. A slot records its owner channel and its state:
+at once. Each slot reads through its block RAM's output register from an
+address counter of its own, which starts at the take and rests at 0
+otherwise, so word 0 is already at the output when the controller takes the
+slot and the register adds no cycle. A slot records its owner channel and its
+state:
 
 .. list-table:: Store slot states
    :header-rows: 1
@@ -1909,8 +1928,10 @@ and never launched. The destination flops of the handshake share
 within 256 ``ctrl_clk`` cycles (5.12 us) is answered with status 2. The
 bridge side has its own timeout of 1,024 ``usb_clk`` cycles. Each request
 carries a 2-bit Gray sequence number, so a late answer is recognised and
-ignored. The channel answers within 4 ``proc_clk`` cycles, so the timeout is
-reached only when the domain is reset during the access.
+ignored. A channel request passes a shared register stage and a stage of its
+own channel, placed beside it, and every channel access is acknowledged 4
+``proc_clk`` cycles after its request, so the timeout is reached only when the
+domain is reset during the access.
 
 A mask load is carried over the same path as one register write to
 ``MASK_ROW`` per row, one row at a time, with the same ready check, timeouts
