@@ -2,13 +2,6 @@
 # ============================================================================
 # io_timing.py : routed SDRAM and bridge pin delays against budgets
 # ============================================================================
-"""Reads the SDF and the routed netlist that nextpnr-ecp5 writes after
-routing, traces every SDRAM and bridge pin to its register and clock source,
-and recomputes the external budgets of the Design Specification, section 10.
-Exits non-zero on a negative slack, a routed figure beyond the assumed range,
-a pin register that is not where the budget puts it, a missing pin or an
-input that cannot be read."""
-
 import argparse
 import json
 import re
@@ -45,27 +38,22 @@ SDRAM_COMMAND = [("sdram_cke", 1), ("sdram_cs_n", 1), ("sdram_ras_n", 1), ("sdra
                  ("sdram_we_n", 1), ("sdram_dqm", 4), ("sdram_ba", 2), ("sdram_a", 13)]
 
 GROUPS = [
-    # interface, group,          pins,                                  direction, clock,    I/O cell, delay, figure
-    ("sdram",  "command",        SDRAM_COMMAND,                         "output",  "pll_s.pll CLKOP",  True,  False, "pll_output"),
-    ("sdram",  "clock",          [("sdram_clk", 1)],                    "output",  "pll_s.pll CLKOS",  True,  False, "pll_output"),
-    ("sdram",  "write data",     [("sdram_dq", 32)],                    "output",  "pll_s.pll CLKOS2", True,  False, "pll_output"),
-    ("sdram",  "output enable",  [("sdram_dq", 32)],                    "enable",  "pll_s.pll CLKOS2", True,  False, "pll_output"),
-    ("sdram",  "read data",      [("sdram_dq", 32)],                    "input",   "pll_s.pll CLKOS2", True,  False, "pll_input"),
-    ("bridge", "data out",       [("usb_data", 16), ("usb_be", 2)],     "output",  "usb_clk", True, False, "pin_output"),
-    ("bridge", "output enable",  [("usb_data", 16), ("usb_be", 2)],     "enable",  "usb_clk", True, False, "pin_output"),
-    ("bridge", "strobes",        [("usb_wr_n", 1), ("usb_rd_n", 1), ("usb_oe_n", 1)],
-                                                                        "output",  "usb_clk", True, False, "pin_output"),
-    ("bridge", "data in",        [("usb_data", 16), ("usb_be", 2)],     "input",   "usb_clk", True, True,  "pin_input"),
-    ("bridge", "flags",          [("usb_rxf_n", 1), ("usb_txe_n", 1)], "input",   "usb_clk", True, True,  "pin_input"),
-    ("bridge", "clock",          [("usb_clk", 1)],                      "clock",   "usb_clk", False, False, None),
+    # interface  group            pins                                     direction  clock source        I/O cell  delay  figure
+    ("sdram",    "command",       SDRAM_COMMAND,                           "output",  "pll_s.pll CLKOP",  True,     False, "pll_output"),
+    ("sdram",    "clock",         [("sdram_clk", 1)],                      "output",  "pll_s.pll CLKOS",  True,     False, "pll_output"),
+    ("sdram",    "write data",    [("sdram_dq", 32)],                      "output",  "pll_s.pll CLKOS2", True,     False, "pll_output"),
+    ("sdram",    "output enable", [("sdram_dq", 32)],                      "enable",  "pll_s.pll CLKOS2", True,     False, "pll_output"),
+    ("sdram",    "read data",     [("sdram_dq", 32)],                      "input",   "pll_s.pll CLKOS2", True,     False, "pll_input"),
+    ("bridge",   "data out",      [("usb_data", 16), ("usb_be", 2)],       "output",  "usb_clk",          True,     False, "pin_output"),
+    ("bridge",   "output enable", [("usb_data", 16), ("usb_be", 2)],       "enable",  "usb_clk",          True,     False, "pin_output"),
+    ("bridge",   "strobes",       [("usb_wr_n", 1), ("usb_rd_n", 1), ("usb_oe_n", 1)],
+                                                                           "output",  "usb_clk",          True,     False, "pin_output"),
+    ("bridge",   "data in",       [("usb_data", 16), ("usb_be", 2)],       "input",   "usb_clk",          True,     True,  "pin_input"),
+    ("bridge",   "flags",         [("usb_rxf_n", 1), ("usb_txe_n", 1)],    "input",   "usb_clk",          True,     True,  "pin_input"),
+    ("bridge",   "clock",         [("usb_clk", 1)],                        "clock",   "usb_clk",          False,    False, None),
 ]
 
-FIGURES = {
-    "pll_output": ("output register to pin, PLL clock", PLL_OUTPUT),
-    "pll_input":  ("input register setup and hold, PLL clock", PLL_INPUT),
-    "pin_output": ("clock pin to output pin, no PLL", PIN_OUTPUT),
-    "pin_input":  ("zero-hold input register setup and hold, no PLL", PIN_INPUT),
-}
+FIGURES = {"pll_output": PLL_OUTPUT, "pll_input": PLL_INPUT, "pin_output": PIN_OUTPUT, "pin_input": PIN_INPUT}
 
 REGISTERS = {"TRELLIS_FF", "SIOLOGIC", "IOLOGIC"}
 IO_CELLS  = {"SIOLOGIC", "IOLOGIC"}
@@ -114,6 +102,8 @@ def parse_sdf(path):
     scale = 1.0
     interconnect, iopath, checks, types = {}, {}, {}, {}
     for node in root[0][1:]:
+        if not isinstance(node, list) or not node:
+            raise InputError(f"{path}: entry {node} outside any section")
         if node[0] == "TIMESCALE":
             match = re.fullmatch(r"1(ps|ns)", "".join(node[1:]))
             if not match:
@@ -381,6 +371,8 @@ def trace_pin(tracer, pad, direction):
                 setup, hold = max(setup, check[0][1]), max(hold, check[1][1])
         row["setup_hold"] = (setup, hold) if checked else None
         row["missing"].append("input buffer")
+        if row["delay"]:
+            row["missing"].append("input delay setting")
         if not checked:
             row["missing"].append("register setup and hold")
         clocks = [tracer.clock(register) for register in registers]
@@ -423,6 +415,9 @@ def has_input_delay(netlist, register):
 # ----------------------------------------------------------------------------
 def output_figure(rows, assumed):
     """Routed lower bound of a pin-to-pin output delay and the range kept."""
+    # The database has no delay for the output buffer, the global network or
+    # the clock to output of an I/O-cell register. The routed sum can only
+    # show the assumed maximum to be too small, so the assumed minimum stays.
     routed = max(row["clock"][1] + row["route"][1] for row in rows)
     return routed, (assumed[0], max(assumed[1], routed))
 
@@ -537,6 +532,8 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF written by nextpnr --sdf after routing")
     parser.add_argument("--netlist", required=True, help="routed netlist written by nextpnr --write")
     parser.add_argument("--pins", action="store_true", help="print one row per pin")
+    parser.add_argument("--interface", choices=["sdram", "bridge"], action="append",
+                        help="check this interface only (repeatable, default both)")
     args = parser.parse_args()
 
     try:
@@ -548,7 +545,7 @@ def main():
     tracer = Tracer(netlist, sdf)
 
     failures = []
-    for interface in ("sdram", "bridge"):
+    for interface in args.interface or ["sdram", "bridge"]:
         figures = {}
         print(f"== {interface}")
         print(f"{'group':14s} {'pins':>4s} {'register':13s} {'clock source':16s} {'clock min max':>13s} "
@@ -574,7 +571,7 @@ def main():
             line = f"{group:14s} {len(rows):4d} {registers:13s} {sources:16s} {span(clock):>13s} {span(path):>13s}"
 
             if figure in ("pll_output", "pin_output"):
-                assumed = FIGURES[figure][1]
+                assumed = FIGURES[figure]
                 routed, kept = output_figure(rows, assumed)
                 figures[group] = kept
                 ok = routed <= assumed[1]
@@ -583,7 +580,10 @@ def main():
                                     f"{assumed[1]:.2f} ns before the parts not modelled")
                 print(f"{line} {routed:8.2f} {span(assumed)}  {'within' if ok else 'OVER'}")
             elif figure in ("pll_input", "pin_input"):
-                assumed = FIGURES[figure][1]
+                # Setup and hold at the pin are the data path less the clock
+                # path, and both lack parts the database does not model, so
+                # the routed sum bounds neither and the assumed figure stays.
+                assumed = FIGURES[figure]
                 figures[group] = assumed
                 checks = [r["setup_hold"] for r in rows if r["setup_hold"] is not None]
                 print(f"{line} {'-':>8s} {span(assumed)}  assumed kept")
@@ -605,7 +605,7 @@ def main():
             failures.append(f"{interface}: slacks not computed, a pin group was not traced")
             continue
         slacks = sdram_slacks(figures) if interface == "sdram" else bridge_slacks(figures)
-        print(f"{'slack':14s} {'budget':>7s} {'routed':>7s}  result")
+        print(f"{'slack':14s} {'spec':>7s} {'routed':>7s}  result")
         for label, value, budget in slacks:
             ok = value >= 0.0
             if not ok:
@@ -621,4 +621,9 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # A crash is a failed check, never a silent pass
+    try:
+        main()
+    except (KeyError, IndexError, TypeError, ValueError, AttributeError) as error:
+        print(f"FAIL io_timing stopped: {error!r}")
+        sys.exit(1)
