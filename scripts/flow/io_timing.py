@@ -362,6 +362,10 @@ def trace_pin(tracer, pad, direction):
         row["io_cell"] = all(netlist.type(r) in IO_CELLS and pin == "PADDI" for r, pin, _ in paths)
         row["delay"] = all(netlist.type(r) in IO_CELLS and has_input_delay(netlist, r) for r in registers)
         row["route"] = (min(p[2][0] for p in paths), max(p[2][1] for p in paths))
+        if row["delay"]:
+            loops = [tracer.arc((register, "INDD"), (register, "DI")) for register in registers]
+            row["route"] = (row["route"][0] + min(loop[0] for loop in loops),
+                            row["route"][1] + max(loop[1] for loop in loops))
         setup, hold, checked = 0.0, 0.0, True
         for register, pin, _ in paths:
             check = tracer.sdf["checks"].get((register, pin, "CLK"))
