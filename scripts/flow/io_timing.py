@@ -494,7 +494,7 @@ def compress(labels):
     return ", ".join(parts)
 
 
-def check_group(netlist, tracer, entry, problems, show_pins):
+def check_group(netlist, tracer, entry, problems):
     """Traced rows of one pin group, with structure problems by reason."""
     _, group, ports, direction, source, io_cell, delay, _ = entry
     rows = []
@@ -512,9 +512,6 @@ def check_group(netlist, tracer, entry, problems, show_pins):
                 continue
             row["pin"] = label
             rows.append(row)
-            if show_pins:
-                timing = f"{span(row['clock'])} {span(row['route'])}" if row["clock"] else ""
-                print(f"  {label:16s} {row['register']:16s} {row['source'] or '-':18s} {timing}")
             if row["register"] == "constant":
                 continue
 
@@ -559,9 +556,10 @@ def main():
             if name != interface:
                 continue
             problems = {}
-            rows = check_group(netlist, tracer, entry, problems, args.pins)
+            rows = check_group(netlist, tracer, entry, problems)
             for reason, labels in problems.items():
                 failures.append(f"{interface} {group} ({compress(labels)}): {reason}")
+            pins = rows
             constant = [row for row in rows if row["register"] == "constant"]
             rows = [row for row in rows if row["register"] != "constant"]
             if not rows:
@@ -602,6 +600,9 @@ def main():
             print(f"{'':14s} not modelled: {', '.join(missing)}")
             if constant:
                 print(f"{'':14s} constant, no register: {compress([row['pin'] for row in constant])}")
+            for row in pins if args.pins else []:
+                timing = f"{span(row['clock']):>13s} {span(row['route']):>13s}" if row["clock"] else ""
+                print(f"  {row['pin']:17s} {row['register']:13s} {row['source'] or '-':16s} {timing}")
 
         # Slacks
         need = [g[1] for g in GROUPS if g[0] == interface and g[7]]
