@@ -32,4 +32,11 @@ fi
 python3 scripts/flow/timing_summary.py "$out/report.json" --log "$out/nextpnr.log" \
     --lpf constraints/analyzer.lpf > "$out/summary.txt" || true
 cat "$out/summary.txt"
+
+# Routed I/O delays against the external budgets
+if [ "$status" -eq 0 ]; then
+    python3 scripts/flow/io_timing.py --sdf "$out/analyzer_top.sdf" --netlist "$out/routed.json" \
+        > "$out/io_timing.txt" 2>&1 || status=$?
+    tail -n 3 "$out/io_timing.txt"
+fi
 exit "$status"
