@@ -116,7 +116,8 @@ module io_harness (
     // ------------------------------------------------------------------------
     // Bridge pins
     // ------------------------------------------------------------------------
-    // Words read from the bridge are written back to it.
+    // Words read from the bridge are written back to it. The DATA and BE
+    // buffers and their tristate registers follow the top level.
     wire [15:0] usb_data_out;
     wire        usb_data_oe;
     wire [1:0]  usb_be_out;
@@ -126,16 +127,45 @@ module io_harness (
     wire [3:0]  tx_count;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign usb_data = usb_data_oe ? usb_data_out : 16'bz;
-    assign usb_be   = usb_data_oe ? usb_be_out   : 2'bz;
+    wire [17:0] usb_bus_out = {usb_be_out, usb_data_out};
+    wire [17:0] usb_bus_release;
+    wire [17:0] usb_bus_in;
+
+    usb_pin_register #(.WIDTH(18), .RESET_VALUE({18{1'b1}})) usb_release_pins (
+        .clk (usb_clk),
+        .rst (usb_rst),
+        .d   ({18{~usb_data_oe}}),
+        .q   (usb_bus_release)
+    );
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 18; pin = pin + 1) begin : usb_buffer
+            if (pin < 16) begin : data
+                TRELLIS_IO #(.DIR("BIDIR")) buffer (
+                    .B (usb_data[pin]),
+                    .I (usb_bus_out[pin]),
+                    .T (usb_bus_release[pin]),
+                    .O (usb_bus_in[pin])
+                );
+            end else begin : byte_enable
+                TRELLIS_IO #(.DIR("BIDIR")) buffer (
+                    .B (usb_be[pin - 16]),
+                    .I (usb_bus_out[pin]),
+                    .T (usb_bus_release[pin]),
+                    .O (usb_bus_in[pin])
+                );
+            end
+        end
+    endgenerate
 
     usb_bridge bridge (
         .clk          (usb_clk),
         .rst          (usb_rst),
-        .usb_data_in  (usb_data),
+        .usb_data_in  (usb_bus_in[15:0]),
         .usb_data_out (usb_data_out),
         .usb_data_oe  (usb_data_oe),
-        .usb_be_in    (usb_be),
+        .usb_be_in    (usb_bus_in[17:16]),
         .usb_be_out   (usb_be_out),
         .usb_rxf_n    (usb_rxf_n),
         .usb_txe_n    (usb_txe_n),

@@ -11,7 +11,7 @@ export TMPDIR=/tmp
 
 # Synthesis
 yosys -q -l "$out/yosys.log" -p "read_verilog -DSYNTHESIS rtl/common/reset_sync.v rtl/clocking/pll_sys.v \
-    rtl/sdram/sdram_io.v rtl/sdram/sdram_pin_register.v rtl/host/usb_bridge.v flow/io/io_harness.v; \
+    rtl/sdram/sdram_io.v rtl/sdram/sdram_pin_register.v rtl/host/usb_bridge.v rtl/host/usb_pin_register.v flow/io/io_harness.v; \
     synth_ecp5 -nowidelut -top io_harness -json $out/io_harness.json"
 
 # Constraints of the harness ports, taken from the design's own file
@@ -20,7 +20,7 @@ grep -E '"(osc_clk|reset_n|usb_|sdram_)' constraints/analyzer.lpf | grep -v usb_
 # Place and route
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --seed "$seed" \
     --json "$out/io_harness.json" --lpf "$out/io_harness.lpf" \
-    --placer static --router router2 --threads 1 \
+    --placer static --router router2 --threads 1 --pre-place flow/io/floorplan.py \
     --report "$out/report.json" --sdf "$out/routed.sdf" \
     --write "$out/routed.json" --log "$out/nextpnr.log" > /dev/null 2>&1
 

@@ -320,19 +320,65 @@ module analyzer_top #(
     wire        seg_word_end;
     wire        seg_fifo_room;
 
-    assign usb_data     = usb_data_oe ? usb_data_out : 16'bz;
-    assign usb_be       = usb_data_oe ? usb_be_out   : 2'bz;
     assign usb_wakeup_n = 1'b1;
+
+    // DATA and BE buffers. Each pin has a tristate register of its own that
+    // drives T with no gate between, so nextpnr places it in the I/O cell.
+    wire [17:0] usb_bus_out = {usb_be_out, usb_data_out};
+    wire [17:0] usb_bus_release;
+    wire [17:0] usb_bus_in;
+    wire [15:0] usb_data_in = usb_bus_in[15:0];
+    wire [1:0]  usb_be_in   = usb_bus_in[17:16];
+
+    usb_pin_register #(.WIDTH(18), .RESET_VALUE({18{1'b1}})) usb_release_pins (
+        .clk (usb_clk),
+        .rst (usb_rst),
+        .d   ({18{~usb_data_oe}}),
+        .q   (usb_bus_release)
+    );
+
+    genvar pin;
+    generate
+        for (pin = 0; pin < 18; pin = pin + 1) begin : usb_buffer
+            wire pad_release = usb_bus_release[pin];
+            wire pad_out     = usb_bus_out[pin];
+            if (pin < 16) begin : data
+`ifdef SYNTHESIS
+                TRELLIS_IO #(.DIR("BIDIR")) buffer (
+                    .B (usb_data[pin]),
+                    .I (pad_out),
+                    .T (pad_release),
+                    .O (usb_bus_in[pin])
+                );
+`else
+                assign usb_data[pin]   = pad_release ? 1'bz : pad_out;
+                assign usb_bus_in[pin] = usb_data[pin];
+`endif
+            end else begin : byte_enable
+`ifdef SYNTHESIS
+                TRELLIS_IO #(.DIR("BIDIR")) buffer (
+                    .B (usb_be[pin - 16]),
+                    .I (pad_out),
+                    .T (pad_release),
+                    .O (usb_bus_in[pin])
+                );
+`else
+                assign usb_be[pin - 16] = pad_release ? 1'bz : pad_out;
+                assign usb_bus_in[pin]  = usb_be[pin - 16];
+`endif
+            end
+        end
+    endgenerate
 
     host_link #(
         .INTERVAL_MIN     (INTERVAL_MIN)
     ) host (
         .usb_clk          (usb_clk),
         .usb_rst          (usb_rst),
-        .usb_data_in      (usb_data),
+        .usb_data_in      (usb_data_in),
         .usb_data_out     (usb_data_out),
         .usb_data_oe      (usb_data_oe),
-        .usb_be_in        (usb_be),
+        .usb_be_in        (usb_be_in),
         .usb_be_out       (usb_be_out),
         .usb_rxf_n        (usb_rxf_n),
         .usb_txe_n        (usb_txe_n),
