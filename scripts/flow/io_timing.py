@@ -363,6 +363,7 @@ def trace_pin(tracer, pad, direction):
         row["delay"] = all(netlist.type(r) in IO_CELLS and has_input_delay(netlist, r) for r in registers)
         row["route"] = (min(p[2][0] for p in paths), max(p[2][1] for p in paths))
         if row["delay"]:
+            row["taps"] = sorted({delay_taps(netlist, register) for register in registers})
             loops = [tracer.arc((register, "INDD"), (register, "DI")) for register in registers]
             row["route"] = (row["route"][0] + min(loop[0] for loop in loops),
                             row["route"][1] + max(loop[1] for loop in loops))
@@ -412,6 +413,16 @@ def has_input_delay(netlist, register):
     """The delay line of an I/O cell feeds its register through INDD and DI."""
     net = netlist.net(register, "DI")
     return net is not None and netlist.driver.get(net) == (register, "INDD")
+
+
+def delay_taps(netlist, register):
+    """Tap count written to the I/O cell's delay line (DELAY.DEL_VALUE)."""
+    value = netlist.cells[register].get("parameters", {}).get("DELAY.DEL_VALUE")
+    if value is None:
+        raise InputError(f"{register}: input delay without DELAY.DEL_VALUE")
+    if not re.fullmatch(r"[01]+", str(value)):
+        raise InputError(f"{register}: DELAY.DEL_VALUE '{value}' not understood")
+    return int(str(value), 2)
 
 
 # ----------------------------------------------------------------------------
@@ -525,6 +536,8 @@ def check_group(netlist, tracer, entry, problems):
                                     []).append(label)
             if delay and not row.get("delay"):
                 problems.setdefault("no input delay, budget assumes the zero-hold delay", []).append(label)
+            elif delay and 0 in row.get("taps", []):
+                problems.setdefault("input delay of 0 taps, budget assumes the zero-hold delay", []).append(label)
     return rows
 
 
@@ -589,6 +602,9 @@ def main():
                 figures[group] = assumed
                 checks = [r["setup_hold"] for r in rows if r["setup_hold"] is not None]
                 print(f"{line} {'-':>8s} {span(assumed)}  assumed kept")
+                taps = sorted({tap for r in rows for tap in r.get("taps", [])})
+                if taps:
+                    print(f"{'':14s} input delay {'/'.join(str(tap) for tap in taps)} taps (DELAY.DEL_VALUE)")
                 if len(checks) == len(rows):
                     setup = max(r["route"][1] + r["setup_hold"][0] - r["clock"][0] for r in rows)
                     hold = max(r["clock"][1] + r["setup_hold"][1] - r["route"][0] for r in rows)
