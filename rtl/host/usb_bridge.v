@@ -147,6 +147,10 @@ module usb_bridge (
     wire present      = (state == WRITE) & ~txe_pin & ({1'b0, offset_after} < count_after);
     wire write_idle   = ~write_taken & write_strobe_n;
 
+    // A word is presented only after an edge that saw TXE_N low, so its
+    // address is taken without TXE_N, which keeps TXE_N off the memory read.
+    wire [2:0] present_address = tx_head + ((write_taken && tx_offset == 3'd0) ? 3'd1 : tx_offset);
+
     // Next state
     // The pin registers sit in the I/O cells and take these values, and the
     // fabric registers below hold the same values for the sequencer.
@@ -168,7 +172,7 @@ module usb_bridge (
 
         // presented word
         if (present) begin
-            word_next           = tx_memory[head_after + offset_after];
+            word_next           = tx_memory[present_address];
             write_strobe_n_next = 1'b0;
             offset_next         = offset_after + 3'd1;
         end else begin
