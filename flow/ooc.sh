@@ -14,8 +14,15 @@ yosys -q -l $out/loop.log -p "read_verilog -DSYNTHESIS rtl/channel/interp_table.
     synth_ecp5 -nowidelut -top ooc_loop -json $out/loop.json" &
 yosys -q -l $out/accum.log -p "read_verilog -DSYNTHESIS $common rtl/accum/*.v; \
     synth_ecp5 -nowidelut -top eye_accumulator -json $out/accum.json" &
+
+# The bridge pin registers need pins too, so they become fabric cells, and
+# each input delay becomes a wire, because nextpnr places a DELAYG only on a
+# pin.
+printf 'module DELAYG #(parameter DEL_MODE = "", parameter DEL_VALUE = 0) (input A, output Z);\n    assign Z = A;\nendmodule\n' \
+    > $out/delay_bypass.v
 yosys -q -l $out/host.log -p "read_verilog -DSYNTHESIS $common rtl/host/*.v; \
-    synth_ecp5 -nowidelut -top host_link -json $out/host.json" &
+    synth_ecp5 -nowidelut -top host_link; setattr -unset syn_useioff t:TRELLIS_FF; \
+    techmap -map $out/delay_bypass.v t:DELAYG; opt_clean; write_json $out/host.json" &
 yosys -q -l $out/mask.log -p "read_verilog -DSYNTHESIS rtl/mask/*.v; \
     synth_ecp5 -nowidelut -top mask_test -json $out/mask.json" &
 
