@@ -1904,7 +1904,9 @@ mode (assumed, FT600Q-FT601Q IC Datasheet, FIFO bus interface). It supplies
 ``usb_clk`` at 100 MHz and moves one 16-bit word per cycle, 200 MB/s at most.
 The requirement assumes 150 MB/s delivered to the host, and the budget of
 section 9 uses that figure. Every bridge signal is driven from or captured in
-an I/O-cell register.
+an I/O-cell register on ``usb_clk``. Each DATA and BE pin has an input, an
+output and a tristate register of its own, and every bridge input passes a
+fixed input delay of 120 taps ahead of its register (section 10.4).
 
 The packet formats are given in the Interface Specification. Every packet is
 sent upstream only when it is whole in its FIFO (store and forward), so a
@@ -2149,7 +2151,7 @@ replace them when a release is checked. Times are in ns unless stated.
      - 0.32 and 0.32
      - assumed, ECP5 and ECP5-5G High-Speed I/O Interface, receive centred
        interface constraints (GDDRX2 at 400 MHz)
-   * - DELAYF tap
+   * - DELAYF and DELAYG tap
      - 25 ps
      - assumed, ECP5 and ECP5-5G High-Speed I/O Interface, input delay
    * - Delay drift after training
@@ -2164,9 +2166,13 @@ replace them when a release is checked. Times are in ns unless stated.
    * - Clock pin to output pin, no PLL, LVCMOS33
      - 5.0 to 7.5
      - assumed estimate
-   * - Input register with zero-hold input delay, no PLL, setup and hold
+   * - Input register behind the 120-tap input delay, no PLL, setup and hold
      - 2.0 and 0.0
      - assumed estimate
+   * - ``usb_clk`` insertion delay, pin through PCLK and primary network to an
+       I/O cell
+     - 2.5 to 3.5
+     - assumed estimate (clock pin to output pin less output register to pin)
    * - Board flight, each way
      - 0.5
      - assumed estimate
@@ -2280,15 +2286,19 @@ the primary clock network without a PLL. Times are measured from the rising
 edge of CLK at the FT600, which reaches the FPGA pin 0.5 ns later.
 
 The FT600 outputs arrive at the FPGA pins 1.5 to 7.5 ns after its edge and
-change again from 11.5 ns. The input registers use the I/O cell's zero-hold
-input delay, so they need the data from 2.0 ns before to 0 ns after the next
-CLK edge at the FPGA pin (10.5 ns):
+change again from 11.5 ns. The zero-hold mode of the input delay cannot be
+set with the open tool flow, whose device database holds only the 7-bit tap
+value, so every input passes a DELAYG set to 120 taps (3.0 ns at the assumed
+25 ps a tap). This matches the middle of the assumed insertion delay, so the
+input registers need the data from 2.0 ns before to 0 ns after the next CLK
+edge at the FPGA pin (10.5 ns):
 
 .. code-block:: text
 
    setup slack = 10.5 - 2.0 - 7.5 = 1.0 ns
    hold slack  = 11.5 - 10.5 - 0.0 = 1.0 ns
 
+An insertion delay 0.5 ns away from 3.0 ns moves both slacks by 0.5 ns.
 Without the input delay, the clock network delay would put the capture edge
 into the next data transition, so the delay is required.
 

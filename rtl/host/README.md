@@ -15,6 +15,7 @@ listed below.
 |-------------------|-------------|-----------------------------------------------------------------|
 | `host_link`       | all         | wiring of the modules below                                     |
 | `usb_bridge`      | `usb_clk`   | pin registers, 16-word receive buffer, 8-word transmit queue    |
+| `usb_pin_register`| `usb_clk`   | I/O-cell register of one pin, input delay of the inputs         |
 | `usb_packets`     | `usb_clk`   | parser, 16-word response buffer, arbiter, snapshot FIFO reader  |
 | `segment_reader`  | `usb_clk`   | segment FIFO reader, read queue, status packets of cut reads    |
 | `register_master` | `ctrl_clk`  | global registers, channel access, configuration loop            |
@@ -35,8 +36,10 @@ the bridge timing budget of the specification.
 Every bridge input is registered in its I/O cell on the rising edge of
 `usb_clk`, and every bridge output (`usb_data_out`, `usb_data_oe`,
 `usb_be_out`, `usb_rd_n`, `usb_wr_n`, `usb_oe_n`) comes straight from a
-register. The host link therefore reacts to a change of `RXF_N` or `TXE_N`
-two edges after the bridge drives it. The rules that a bridge model must follow
+register. `usb_data_oe` is the enable for the next edge, and the top level
+registers it in one tristate register per DATA and BE pin. The host link
+therefore reacts to a change of `RXF_N` or `TXE_N` two edges after the bridge
+drives it. The rules that a bridge model must follow
 are given below.
 
 | Rule | Behaviour                                                                                                    |

@@ -14,6 +14,7 @@ The capture models are listed below.
 | `ECLKSYNCB` | passes `ECLKI`, a high `STOP` gates the clock while it is low              |
 | `CLKDIVF`   | divides by 2 or 4 from the rising edge of `CLKI`, `RST` clears the output |
 | `DELAYF`    | transport delay of tap x 25 ps, 128 taps, `LOADN`, `MOVE`, `DIRECTION`    |
+| `DELAYG`    | fixed transport delay of `DEL_VALUE` x 25 ps                              |
 | `IDDRX2F`   | samples `D` on both `ECLK` edges and hands four bits to `SCLK`, `Q0` earliest |
 
 The tap of 25 ps and the bit order are assumed (ECP5 and ECP5-5G High-Speed
