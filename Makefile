@@ -78,6 +78,10 @@ $(BUILD)/synth/analyzer_top.json: $(BUILD)/stamps/rtl.sha
 	yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
 	grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_DPR16X4|TRELLIS_IO|EHXPLLL|CCU2C" $(BUILD)/synth/utilization.txt | tail -n 12
 
+.PHONY: netlist-smoke
+netlist-smoke: synth
+	tests/netlist/run.sh
+
 pack: synth
 	nextpnr-ecp5 --85k --package CABGA554 --speed $(SPEED) --json $(BUILD)/synth/analyzer_top.json \
 	    --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log >/dev/null
@@ -108,7 +112,7 @@ mutants:
 coverage: model
 	tests/coverage/run.sh
 
-release: ci pnr-seeds ooc figures coverage
+release: ci pnr-seeds ooc figures coverage netlist-smoke
 
 clean:
 	rm -rf $(BUILD)/*
