@@ -2,19 +2,12 @@
 # ============================================================================
 # plant.py : plant a fault in a copy of the netlist
 # ============================================================================
-"""Write a copy of a yosys Verilog netlist with one fault in the logic
-behind an output pin.
-
-  tie PIN VALUE  the register that drives PIN takes VALUE as its D input
-  lut PIN BIT    bit BIT of the INIT of the LUT4 in front of that register
-                 is inverted
-"""
 import re
 import sys
 
 
+# Cell instances as offsets into the text
 def cells(text):
-    """Every cell instance as (start, end) offsets into the text."""
     header = r"^  (?!wire |reg |assign |input |output |inout )[\\$\w]+ +(?:#\(|\\)"
     starts = [m.start() for m in re.finditer(header, text, re.M)]
     for start in starts:
@@ -23,8 +16,8 @@ def cells(text):
             yield start, end + len("\n  );\n")
 
 
+# The one cell with .port(net)
 def driver(text, net, port):
-    """The cell with `.port(net)`, as its offsets."""
     pattern = re.compile(r"\." + port + r"\(" + re.escape(net) + r" ?\)")
     found = [(start, end) for start, end in cells(text) if pattern.search(text, start, end)]
     if len(found) != 1:
@@ -44,6 +37,8 @@ def main():
         sys.exit(f"plant: {pin} is not driven by a TRELLIS_FF")
     data = re.search(r"\.DI\(([^)]*?) ?\)", register)
 
+    # tie: the register takes VALUE as its D input
+    # lut: bit BIT of the INIT of the LUT4 in front of the register is inverted
     if kind == "tie":
         planted = register[:data.start()] + f".DI(1'h{int(value)})" + register[data.end():]
         text = text[:start] + planted + text[end:]

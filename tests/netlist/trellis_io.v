@@ -6,6 +6,7 @@
 // the pad as in that model.
 `timescale 1ps / 1ps
 // verilator lint_off DECLFILENAME
+// verilator lint_off UNUSEDSIGNAL
 
 module TRELLIS_IO #(
     parameter DIR = "INPUT"
