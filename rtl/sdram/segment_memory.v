@@ -54,6 +54,31 @@ module segment_memory #(
 );
 
     // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+    // The store and the controller each take their reset from a flop of
+    // their own, set by sdram_rst and released one cycle after it, so the
+    // long route from the synchronizer ends at one flop in each. Both leave
+    // reset in the same cycle as the pin registers, whose copies sample
+    // sdram_rst in the same way. keep stops yosys merging the copies.
+    reg controller_rst;
+    reg store_rst;
+
+    (* keep *)
+    always @(posedge sdram_clk or posedge sdram_rst)
+        if (sdram_rst)
+            controller_rst <= 1'b1;
+        else
+            controller_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge sdram_clk or posedge sdram_rst)
+        if (sdram_rst)
+            store_rst <= 1'b1;
+        else
+            store_rst <= 1'b0;
+
+    // ------------------------------------------------------------------------
     // Store
     // ------------------------------------------------------------------------
     wire        slot_waiting;
@@ -81,7 +106,7 @@ module segment_memory #(
         .seg_release      (seg_release),
         .seg_release_slot (seg_release_slot),
         .sdram_clk        (sdram_clk),
-        .sdram_rst        (sdram_rst),
+        .sdram_rst        (store_rst),
         .slot_accept      (ready),
         .slot_waiting     (slot_waiting),
         .slot_take        (slot_take),
@@ -112,7 +137,7 @@ module segment_memory #(
         .RING_SEGMENTS   (RING_SEGMENTS)
     ) controller (
         .clk              (sdram_clk),
-        .rst              (sdram_rst),
+        .rst              (controller_rst),
         .slot_waiting     (slot_waiting),
         .slot_take        (slot_take),
         .slot_finished    (slot_finished),
