@@ -102,7 +102,7 @@ module sdram_ctrl #(
             INIT_PRECHARGE:   before_last = 10'd1;
             INIT_REFRESH:     before_last = 10'd5;
             AUTO_REFRESH:     before_last = 10'd8;
-            WRITE_SEGMENT:    before_last = 10'd518;
+            WRITE_SEGMENT:    before_last = 10'd519;
             WRITE_DESCRIPTOR: before_last = 10'd10;
             READ_DESCRIPTOR:  before_last = 10'd11;
             READ_SEGMENT:     before_last = 10'd519;
@@ -120,7 +120,6 @@ module sdram_ctrl #(
     // ------------------------------------------------------------------------
     reg  [14:0] write_row;
     reg  [14:0] read_row;
-    reg  [31:0] segment_number;
     reg  [15:0] remaining;
     reg         remaining_none;
     reg         remaining_one;
@@ -129,6 +128,7 @@ module sdram_ctrl #(
     reg  [2:0]  refresh_owed;
     reg  [3:0]  quiet;
     reg         room;
+    reg         slot_seen;
     reg         committed;
     reg         status_sent;
     reg         refresh_wanted;
@@ -153,14 +153,16 @@ module sdram_ctrl #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             room           <= 1'b0;
+            slot_seen      <= 1'b0;
             refresh_wanted <= 1'b0;
             write_wanted   <= 1'b0;
             read_wanted    <= 1'b0;
             status_wanted  <= 1'b0;
         end else begin
             room           <= seg_fifo_room;
+            slot_seen      <= slot_waiting;
             refresh_wanted <= (refresh_owed != 3'd0);
-            write_wanted   <= slot_waiting & ~ring_full;
+            write_wanted   <= slot_seen & ~ring_full;
             read_wanted    <= ~remaining_none & serving & room & ~ring_empty;
             status_wanted  <= ~remaining_none & serving & room & ring_empty & writer_quiet;
         end
@@ -248,7 +250,6 @@ module sdram_ctrl #(
         if (rst) begin
             write_row       <= 15'd0;
             read_row        <= 15'd0;
-            segment_number  <= 32'd0;
             segments_stored <= 16'd0;
             committed       <= 1'b0;
             status_sent     <= 1'b0;
@@ -274,10 +275,8 @@ module sdram_ctrl #(
             else if (start_refresh && !(refresh_tick && ready))
                 refresh_owed <= refresh_owed - 3'd1;
 
-            if (write_done) begin
-                write_row      <= (write_row == RING_LAST) ? 15'd0 : write_row + 15'd1;
-                segment_number <= segment_number + 32'd1;
-            end
+            if (write_done)
+                write_row <= (write_row == RING_LAST) ? 15'd0 : write_row + 15'd1;
             if (read_done)
                 read_row <= (read_row == RING_LAST) ? 15'd0 : read_row + 15'd1;
             if (write_done)
@@ -351,16 +350,19 @@ module sdram_ctrl #(
             tag          <= 5'd0;
         end else begin
             first_step   <= choose | at_last;
-            command_step <= (access | (state == AUTO_REFRESH)) & (step == 10'd2);
+            command_step <= ((state == WRITE_SEGMENT) & (step == 10'd3)) |
+                            ((access | (state == AUTO_REFRESH)) & (state != WRITE_SEGMENT) & (step == 10'd2));
 
             // burst stop after the last word, then precharge
-            stop_step  <= access & (long ? (step == 10'd514) : (step == 10'd6));
-            close_step <= ((state == WRITE_SEGMENT)    & (step == 10'd516)) |
+            stop_step  <= ((state == WRITE_SEGMENT) & (step == 10'd515)) |
+                          ((state == READ_SEGMENT)  & (step == 10'd514)) |
+                          (access & ~long & (step == 10'd6));
+            close_step <= ((state == WRITE_SEGMENT)    & (step == 10'd517)) |
                           ((state == WRITE_DESCRIPTOR) & (step == 10'd8))   |
                           ((state == READ_DESCRIPTOR)  & (step == 10'd9))   |
                           ((state == READ_SEGMENT)     & (step == 10'd517));
 
-            data_step <= ((state == WRITE_SEGMENT)    & (step >= 10'd2) & (step <= 10'd513)) |
+            data_step <= ((state == WRITE_SEGMENT)    & (step >= 10'd3) & (step <= 10'd514)) |
                          ((state == WRITE_DESCRIPTOR) & (step >= 10'd2) & (step <= 10'd5));
 
             if (state == READ_DESCRIPTOR && step >= 10'd2 && step <= 10'd5)
@@ -423,9 +425,43 @@ module sdram_ctrl #(
     // ------------------------------------------------------------------------
     // Write data
     // ------------------------------------------------------------------------
-    // Slot word i is in the store's halves in step 3 + i, in step with its
+    // Slot word i is in the store's halves in step 4 + i, in step with its
     // WRITE or data cycle. The descriptor word and the choice between the two
     // are registered a cycle ahead, which leaves one LUT before write_word.
+    //
+    // This part is placed beside the store, far from the sequencer. Every
+    // control signal reaches it through a flop at each end, so no logic sits
+    // on the long route, and it has no reset. The select and the slot flag
+    // are taken from the state two cycles back, which gives the same words in
+    // the data steps. The segment number is counted two cycles after its
+    // write and cleared until the controller is ready.
+    reg  [1:0]   step_early;
+    reg          slot_early;
+    reg          number_early;
+    reg  [1:0]   descriptor_ahead;
+    reg          from_slot;
+    reg          number_step;
+    reg          number_clear;
+    reg  [31:0]  segment_number;
+
+    (* keep *)
+    always @(posedge clk) begin
+        step_early   <= step[1:0];
+        slot_early   <= (state == WRITE_SEGMENT);
+        number_early <= write_done;
+    end
+
+    always @(posedge clk) begin
+        descriptor_ahead <= step_early;
+        from_slot        <= slot_early;
+        number_step      <= number_early;
+        number_clear     <= ~ready;
+        if (number_clear)
+            segment_number <= 32'd0;
+        else if (number_step)
+            segment_number <= segment_number + 32'd1;
+    end
+
     wire [75:0]  fields = slot_descriptor;
     wire [15:0]  flags  = {6'd0, fields[75], fields[74], 1'b0, fields[52:50],
                            fields[49:48], slot_channel};
@@ -433,10 +469,8 @@ module sdram_ctrl #(
                                      flags, fields[47:32],
                                      fields[31:0],
                                      segment_number};
-    wire [1:0]   descriptor_ahead = step[1:0] - 2'd2;
     wire [31:0]  descriptor_word;
     reg  [31:0]  descriptor_next;
-    reg          from_slot;
 
     select4 #(.WIDTH(32)) descriptor_select (
         .select (descriptor_ahead),
@@ -446,11 +480,11 @@ module sdram_ctrl #(
 
     always @(posedge clk) begin
         descriptor_next <= descriptor_word;
-        from_slot       <= (state == WRITE_SEGMENT);
+        write_word      <= from_slot ? (lower_half | upper_half) : descriptor_next;
     end
 
-    // cs_n is low in every cycle after the reset, the same flop as the pin
-    // reset copies of sdram_io, and keep stops yosys merging it into one.
+    // cs_n is low in every cycle after the reset, the same flop as a reset
+    // copy, and keep stops yosys merging it into one.
     (* keep *)
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -459,7 +493,6 @@ module sdram_ctrl #(
             dqm         <= 4'hF;
             ba          <= 2'd0;
             a           <= 13'd0;
-            write_word  <= 32'd0;
             write_drive <= 1'b0;
         end else begin
             cke         <= 1'b1;
@@ -467,7 +500,6 @@ module sdram_ctrl #(
             dqm         <= {4{~ready}};
             ba          <= bank;
             a           <= address;
-            write_word  <= from_slot ? (lower_half | upper_half) : descriptor_next;
             write_drive <= data_step;
         end
 

@@ -328,12 +328,21 @@ module segment_store (
             // ----------------------------------------------------------------
             // Slot memory, 512 x 32
             // ----------------------------------------------------------------
-            // Each slot counts its own read address, so no address net spans
-            // the eight block RAMs. An idle slot rests at address 0 and reads
-            // it on every edge, so word 0 is already in the RAM at the take
-            // and the RAM's output register adds no cycle to the write.
+            // Each slot counts its own read address from its own copy of the
+            // take, so no address or take net spans the eight block RAMs. An
+            // idle slot rests at address 0 and reads it on every edge, so word
+            // 0 is already in the RAM at the take and the RAM's output
+            // register adds no cycle to the write.
+            reg        take_here;
             reg  [8:0] read_address;
-            wire       starts = slot_take & next_slot[s];
+            wire       starts = take_here & next_slot[s];
+
+            (* keep *)
+            always @(posedge sdram_clk or posedge sdram_rst)
+                if (sdram_rst)
+                    take_here <= 1'b0;
+                else
+                    take_here <= slot_take;
 
             always @(posedge sdram_clk)
                 if (starts || selected[s])
@@ -362,6 +371,29 @@ module segment_store (
     wire [7:0] full_seen;
     reg  [7:0] finished;
     reg  [2:0] active;
+
+    // ------------------------------------------------------------------------
+    // Controller flags
+    // ------------------------------------------------------------------------
+    // The controller sits far from the store, so its flags are registered
+    // here as they arrive. The take and the finish are both a cycle late,
+    // which keeps their order, and the controller counts the slot words from
+    // the take it sent. The store offers slots a cycle after ready.
+    reg take_seen;
+    reg finish_seen;
+    reg accept;
+
+    (* keep *)
+    always @(posedge sdram_clk or posedge sdram_rst)
+        if (sdram_rst) begin
+            take_seen   <= 1'b0;
+            finish_seen <= 1'b0;
+            accept      <= 1'b0;
+        end else begin
+            take_seen   <= slot_take;
+            finish_seen <= slot_finished;
+            accept      <= slot_accept;
+        end
 
     generate
         for (s = 0; s < 8; s = s + 1) begin : handshake
@@ -395,7 +427,7 @@ module segment_store (
     // The order of every pair is registered first. A fill number is set at
     // the same proc_clk edge as its full flag and is sampled again at every
     // sdram_clk edge, so the order has settled when full_seen shows the slot.
-    wire [7:0]  waiting = full_seen & ~finished & ~selected & {8{slot_accept}};
+    wire [7:0]  waiting = full_seen & ~finished & ~selected & {8{accept}};
     reg  [63:0] order;
     reg  [63:0] older;
     reg  [7:0]  oldest;
@@ -428,16 +460,16 @@ module segment_store (
             next_slot  <= oldest;
             next_found <= (waiting != 8'd0);
 
-            if (slot_take) begin
+            if (take_seen) begin
                 active   <= {|next_slot[7:4], |{next_slot[7:6], next_slot[3:2]},
                              |{next_slot[7], next_slot[5], next_slot[3], next_slot[1]}};
                 selected <= next_slot;
-            end else if (slot_finished) begin
+            end else if (finish_seen) begin
                 selected <= 8'd0;
             end
 
             for (q = 0; q < 8; q = q + 1)
-                if (slot_finished && selected[q])
+                if (finish_seen && selected[q])
                     finished[q] <= 1'b1;
                 else if (!full_seen[q])
                     finished[q] <= 1'b0;
@@ -453,7 +485,7 @@ module segment_store (
     //
     // The active slot's word is picked in two halves of four, and the last
     // OR is left to the controller's write data register. Word i of the slot
-    // is in the halves in step 3 + i of the write.
+    // is in the halves in step 4 + i of the write.
     wire [77:0] active_descriptor = descriptors[active];
     reg  [31:0] lower_pick;
     reg  [31:0] upper_pick;
