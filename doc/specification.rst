@@ -997,8 +997,9 @@ the same ``proc_clk`` cycle, one cycle after the synchronizer releases. A copy
 is never taken from another copy, because independent stages could release a
 cycle apart. The copies carry ``keep``, so synthesis does not merge them back
 into one net that spans the die. The SDRAM command, bank and address pin
-registers likewise take their reset from two copies of ``sdram_rst`` of their
-own, released one ``sdram_clk`` cycle after it.
+registers, the controller and the store likewise take their reset from copies
+of ``sdram_rst`` of their own, all released in the same ``sdram_clk`` cycle,
+one cycle after it.
 
 4.4 Ready bits
 --------------
@@ -1519,7 +1520,11 @@ which takes the words of the slot's owner channel, so four channels can copy
 at once. Each slot reads through its block RAM's output register from an
 address counter of its own, which starts at the take and rests at 0
 otherwise, so word 0 is already at the output when the controller takes the
-slot and the register adds no cycle. A slot records its owner channel and its
+slot and the register adds no cycle. The take, the finish and ready from the
+controller are registered in the store as they arrive, with one copy of the
+take for each slot counter, so slot word ``i`` is in the store's output
+register in step ``4 + i`` of the segment write. The store offers full slots
+from the cycle after it sees ready. A slot records its owner channel and its
 state:
 
 .. list-table:: Store slot states
@@ -1685,7 +1690,7 @@ the channel's reset and closes only the channel's own partial snapshot
 
 A slot is held from its trigger to the end of its SDRAM write and about
 0.1 us of hand-back. A copy takes
-7.31 us and an SDRAM write of one segment 5.32 us (section 7.5), and the
+7.31 us and an SDRAM write of one segment 5.33 us (section 7.5), and the
 controller writes one segment at a time.
 
 When all four channels trigger together, the four copies end at 7.31 us and
@@ -1693,7 +1698,7 @@ the SDRAM writes end at 12.6, 18.0, 23.3 and 28.6 us. Each channel can close a
 second segment 171 cycles (2.44 us) after its first and keep it waiting, so a
 second trigger on every channel claims the remaining four slots. The store
 therefore absorbs a burst of eight segments, two on every channel, arriving
-together, and then one further segment per 5.32 us of SDRAM write time. A
+together, and then one further segment per 5.33 us of SDRAM write time. A
 third trigger on a channel within 7.31 us of its first is missed by the
 channel's own rule before the store is involved.
 
@@ -1843,8 +1848,8 @@ the pins in cycle ``s + 4``.
      - Sequence
      - Cycles
    * - Segment write
-     - ACT, ``tRCD`` 3, 512 data, ``tWR`` 2, PRE, ``tRP`` 3
-     - 520
+     - ACT, ``tRCD`` 4, 512 data, ``tWR`` 2, PRE, ``tRP`` 3
+     - 521
    * - Descriptor write
      - ACT, ``tRCD`` 3, 4 data, ``tWR`` 2, PRE, ``tRP`` 3
      - 12
@@ -1858,14 +1863,16 @@ the pins in cycle ``s + 4``.
      - precharge all, ``tRP`` 3, REF, ``tRFC`` 7
      - 10 per 780
 
-A segment and its descriptor take 532 cycles (5.32 us) to write and 534
-cycles to read, 1,066 cycles (10.66 us) in all for 4,128 bytes. The data
-moved per cycle is
+A segment and its descriptor take 533 cycles (5.33 us) to write and 534
+cycles to read, 1,067 cycles (10.67 us) in all for 4,128 bytes. The segment
+write waits one cycle longer than ``tRCD`` after its ACT, because the store
+registers the take from the controller before its slot counter starts. The
+data moved per cycle is
 
 .. code-block:: text
 
-   2 * 2,064 bytes / (1,066 cycles * 4 bytes) = 96.8 %   before refresh
-   96.8 % * (1 - 10 / 780)                     = 95.6 %   with refresh
+   2 * 2,064 bytes / (1,067 cycles * 4 bytes) = 96.7 %   before refresh
+   96.7 % * (1 - 10 / 780)                     = 95.5 %   with refresh
 
 so the controller delivers 382 MB/s of the 400 MB/s peak, above the
 requirement's 280 MB/s at 70 % efficiency. The budget of section 9 is checked
@@ -1880,16 +1887,16 @@ below.
    * - Access
      - Steps
    * - Segment and descriptor write
-     - ACT 0, WRITE 3, data 3 to 514, burst stop 515, precharge 517. ACT 520,
-       WRITE 523, data 523 to 526, burst stop 527, precharge 529. Next access
-       at 532
+     - ACT 0, WRITE 4, data 4 to 515, burst stop 516, precharge 518. ACT 521,
+       WRITE 524, data 524 to 527, burst stop 528, precharge 530. Next access
+       at 533
    * - Descriptor and segment read
      - ACT 0, READ 3, burst stop 7, precharge 10, packet committed at 12. ACT
        13, READ 16, burst stop 528, precharge 531. Next access at 534. The 517
        FIFO writes fall in cycles 17 to 537
    * - Power-up
      - CKE high with NOPs for 20,280 cycles, precharge all, 3 cycles, 8
-       refreshes of 7 cycles, mode register, 2 cycles. Ready 20,342 cycles
+       refreshes of 7 cycles, mode register, 2 cycles. Ready 20,343 cycles
        (203.4 us) after release
 
 
