@@ -45,32 +45,59 @@ module eye_accumulator #(
     // Reset copies
     // ========================================================================
     // Each group of flip-flops takes its own register copy of rst, placed
-    // near the group. keep stops synthesis from merging the equal copies.
-    // Every copy samples rst itself, so all of them release in one cycle.
+    // near the group. The copies sample one of two branch registers, one
+    // for the lane side and one for the banks, so rst drives two loads and
+    // every group leaves reset two cycles after rst in one and the same
+    // cycle. keep on each block stops synthesis from merging equal copies.
+    reg       lane_branch_rst;
+    reg       bank_branch_rst;
     reg [5:0] cache_rst;
-    reg [7:0] bank_rst;
     reg       sweep_rst;
     reg       queue_rst;
     reg       merge_rst;
+    reg [7:0] bank_rst;
     reg       count_rst;
     reg       control_rst;
 
+    // Branches
     (* keep *)
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            cache_rst   <= 6'h3F;
+        if (rst)
+            lane_branch_rst <= 1'b1;
+        else
+            lane_branch_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_branch_rst <= 1'b1;
+        else
+            bank_branch_rst <= 1'b0;
+
+    // Lane side
+    (* keep *)
+    always @(posedge clk or posedge lane_branch_rst)
+        if (lane_branch_rst) begin
+            cache_rst <= 6'h3F;
+            sweep_rst <= 1'b1;
+            queue_rst <= 1'b1;
+            merge_rst <= 1'b1;
+        end else begin
+            cache_rst <= 6'h00;
+            sweep_rst <= 1'b0;
+            queue_rst <= 1'b0;
+            merge_rst <= 1'b0;
+        end
+
+    // Banks and control
+    (* keep *)
+    always @(posedge clk or posedge bank_branch_rst)
+        if (bank_branch_rst) begin
             bank_rst    <= 8'hFF;
-            sweep_rst   <= 1'b1;
-            queue_rst   <= 1'b1;
-            merge_rst   <= 1'b1;
             count_rst   <= 1'b1;
             control_rst <= 1'b1;
         end else begin
-            cache_rst   <= 6'h00;
             bank_rst    <= 8'h00;
-            sweep_rst   <= 1'b0;
-            queue_rst   <= 1'b0;
-            merge_rst   <= 1'b0;
             count_rst   <= 1'b0;
             control_rst <= 1'b0;
         end

@@ -56,10 +56,12 @@ module channel (
     // ========================================================================
     // Reset copies
     // ========================================================================
-    // Each unit takes its own register copy of rst, placed near it, and the
-    // accumulator forms copies of its own from rst. keep stops synthesis
-    // from merging the equal copies. Every copy samples rst itself, so every
-    // unit of the channel leaves reset in the same cycle.
+    // Each unit takes its own register copy of rst, placed near it. The
+    // copies sample a branch register, so rst drives only the branch and the
+    // accumulator's two branches, and every unit of the channel leaves reset
+    // two cycles after rst in one and the same cycle. keep on each block
+    // stops synthesis from merging the equal copies.
+    reg unit_branch_rst;
     reg loop_rst;
     reg lock_rst;
     reg mapper_rst;
@@ -68,7 +70,14 @@ module channel (
 
     (* keep *)
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
+            unit_branch_rst <= 1'b1;
+        else
+            unit_branch_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge unit_branch_rst)
+        if (unit_branch_rst) begin
             loop_rst    <= 1'b1;
             lock_rst    <= 1'b1;
             mapper_rst  <= 1'b1;

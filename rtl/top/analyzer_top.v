@@ -161,9 +161,14 @@ module analyzer_top #(
 
     // channel_rst_root feeds only register copies, one per unit, each placed
     // near its unit, because one net to every flip-flop of a channel spanned
-    // the die. Every copy samples the root, so all units of a channel leave
-    // reset in the same cycle. channel_rst is the copy of the capture's
-    // gearbox side, and keep holds it apart from the equal copies inside.
+    // the die. The copies sample branch registers two levels from the root
+    // (this gearbox branch, the channel's unit branch and the accumulator's
+    // two), so every unit of a channel leaves reset two cycles after the
+    // root in one and the same cycle. channel_rst is the copy of the
+    // capture's gearbox side, and keep holds every copy apart from the equal
+    // copies inside.
+    reg [3:0] gearbox_branch_rst;
+
     generate
         for (k = 0; k < 4; k = k + 1) begin : channel_reset
             reset_sync channel_reset (
@@ -175,6 +180,13 @@ module analyzer_top #(
             (* keep *)
             always @(posedge proc_clk or posedge channel_rst_root[k])
                 if (channel_rst_root[k])
+                    gearbox_branch_rst[k] <= 1'b1;
+                else
+                    gearbox_branch_rst[k] <= 1'b0;
+
+            (* keep *)
+            always @(posedge proc_clk or posedge gearbox_branch_rst[k])
+                if (gearbox_branch_rst[k])
                     channel_rst[k] <= 1'b1;
                 else
                     channel_rst[k] <= 1'b0;

@@ -74,10 +74,11 @@ public:
     // ------------------------------------------------------------------------
     void tick()
     {
-        // The units take reset copies, so they stay in reset for one cycle
-        // after the port releases.
-        const bool held_reset = reset_ || port_reset_;
-        port_reset_           = reset_;
+        // The units take reset copies two registers from the port, so they
+        // stay in reset for two cycles after the port releases.
+        const bool held_reset = reset_ || port_reset_[0] || port_reset_[1];
+        port_reset_[1]        = port_reset_[0];
+        port_reset_[0]        = reset_;
 
         // inputs
         top_->rst         = reset_;
@@ -331,12 +332,12 @@ public:
     // ------------------------------------------------------------------------
     // Reset and post-reset clear
     // ------------------------------------------------------------------------
-    // The port is held one cycle less than the units' reset lasts, and at
+    // The port is held two cycles less than the units' reset lasts, and at
     // least one cycle.
     void reset(int cycles, bool busy)
     {
         reset_ = 1;
-        for (int i = 0; i < std::max(cycles - 1, 1); i++) {
+        for (int i = 0; i < std::max(cycles - 2, 1); i++) {
             next_bins();
             valid_ = busy;
             tick();
@@ -347,10 +348,12 @@ public:
         draining_ = false;
         swap_cycle_ = -1;
 
-        // release cycle of the reset copies
-        next_bins();
-        valid_ = busy;
-        tick();
+        // release cycles of the reset copies
+        for (int i = 0; i < 2; i++) {
+            next_bins();
+            valid_ = busy;
+            tick();
+        }
 
         // updates are offered from the first cycle after release
         const uint64_t release      = cycle_;
@@ -766,14 +769,14 @@ public:
     std::unique_ptr<Veye_accumulator>        top_;
     std::unique_ptr<BankRam>                 ram_;
 
-    uint64_t cycle_       = 0;
-    int      reset_       = 0;
-    bool     port_reset_  = false;
-    int      valid_       = 0;
+    uint64_t cycle_          = 0;
+    int      reset_          = 0;
+    bool     port_reset_[2]  = {false, false};
+    int      valid_          = 0;
     int      bins_[kLanes];
-    int      side_        = 0;
-    int      drain_start_ = 0;
-    int      force_clear_ = 0;
+    int      side_           = 0;
+    int      drain_start_    = 0;
+    int      force_clear_    = 0;
 
     int      ready_ = 0, clearing_ = 0, complete_ = 0, drain_busy_ = 0;
     uint32_t lost_total_ = 0, lost_side_count_[2] = {0, 0}, peak_ = 0;

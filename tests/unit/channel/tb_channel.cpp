@@ -694,12 +694,14 @@ public:
         if (settings)
             shadow_ = Settings();
 
-        // The units take reset copies, so they leave reset one cycle after
-        // the port, and the port is released one cycle early.
+        // The units take reset copies two registers from the port, so they
+        // leave reset two cycles after the port, and the port is released
+        // two cycles early.
         port_rst_ = true;
-        for (int i = 0; i < std::max(cycles - 1, 1); i++)
+        for (int i = 0; i < std::max(cycles - 2, 1); i++)
             tick();
         port_rst_ = false;
+        tick();
         tick();
         rst_          = false;
         settings_rst_ = false;
