@@ -10,8 +10,11 @@ module accum_bank (
     input  wire [95:0]  request_entries,
     output wire [5:0]   lost,
 
-    // Flush queue head, shared by every bank
-    input  wire         flush_request_next,
+    // Flush queue head, shared by every bank, and its request for the next
+    // cycle with and without a pop in this one
+    input  wire         flush_pop,
+    input  wire         flush_on_hold,
+    input  wire         flush_on_pop,
     input  wire [15:0]  flush_head,
     output wire         flush_pick,
 
@@ -113,8 +116,12 @@ module accum_bank (
     wire        any_urgent     = ~urgent_rest[13];
 
     // The flush request arrives late through the pops of all eight banks,
-    // so both picks are formed and it selects at the end. A requesting
-    // flush queue is urgent and competes only with urgent lanes.
+    // so both picks are formed and it selects at the end. The request is
+    // chosen here by the pop from the two that the flush queue forms from
+    // registers, so the path from a pick in another bank passes no logic of
+    // the flush queue. A requesting flush queue is urgent and competes only
+    // with urgent lanes.
+    wire        flush_request_next = flush_pop ? flush_on_pop : flush_on_hold;
     wire [6:0]  pick_alone = {1'b0, ~plain_turn_next & any_urgent ? urgent_first : occupied_first};
     wire [6:0]  pick_flush = plain_turn_next ? {occupied_rest[6], occupied_ahead}
                                              : {urgent_rest[6], urgent_ahead};

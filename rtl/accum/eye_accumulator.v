@@ -327,6 +327,7 @@ module eye_accumulator #(
     reg          flush_push;
     reg  [5:0]   flush_set;
     reg  [12:0]  flush_way;
+    reg  [7:0]   flush_banks;
     reg  [5:0]   moved_set;
     reg  [12:0]  moved_way;
     integer      move_lane;
@@ -347,8 +348,9 @@ module eye_accumulator #(
             flush_push <= |move;
 
     always @(posedge clk) begin
-        flush_set <= moved_set;
-        flush_way <= moved_way;
+        flush_set   <= moved_set;
+        flush_way   <= moved_way;
+        flush_banks <= 8'd1 << (moved_set[5:3] ^ {moved_way[6] ^ moved_way[3], moved_way[5], moved_way[4]});
     end
 
     // ========================================================================
@@ -373,19 +375,23 @@ module eye_accumulator #(
     // Flush queue
     // ========================================================================
     wire [7:0]   flush_picks;
-    wire [7:0]   flush_request_next;
+    wire         flush_pop = |flush_picks;
+    wire [7:0]   flush_on_hold;
+    wire [7:0]   flush_on_pop;
     wire [15:0]  flush_head;
 
     flush_queue flush_queue (
-        .clk          (clk),
-        .rst          (queue_rst),
-        .push         (flush_push),
-        .push_entry   (flush_entry),
-        .push_bank    (flush_bank),
-        .pop          (|flush_picks),
-        .room         (flush_room),
-        .head         (flush_head),
-        .request_next (flush_request_next)
+        .clk             (clk),
+        .rst             (queue_rst),
+        .push            (flush_push),
+        .push_entry      (flush_entry),
+        .push_bank       (flush_bank),
+        .push_banks      (flush_banks),
+        .pop             (flush_pop),
+        .room            (flush_room),
+        .head            (flush_head),
+        .request_on_hold (flush_on_hold),
+        .request_on_pop  (flush_on_pop)
     );
 
     // ========================================================================
@@ -442,7 +448,9 @@ module eye_accumulator #(
                 .request             (request[6*bank +: 6]),
                 .request_entries     (request_entries),
                 .lost                (bank_lost[6*bank +: 6]),
-                .flush_request_next  (flush_request_next[bank]),
+                .flush_pop           (flush_pop),
+                .flush_on_hold       (flush_on_hold[bank]),
+                .flush_on_pop        (flush_on_pop[bank]),
                 .flush_head          (flush_head),
                 .flush_pick          (flush_picks[bank]),
                 .plain_turn_ahead    (plain_turn_ahead),
