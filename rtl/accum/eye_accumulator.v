@@ -45,32 +45,59 @@ module eye_accumulator #(
     // Reset copies
     // ========================================================================
     // Each group of flip-flops takes its own register copy of rst, placed
-    // near the group. keep stops synthesis from merging the equal copies.
-    // Every copy samples rst itself, so all of them release in one cycle.
+    // near the group. The copies sample one of two branch registers, one
+    // for the lane side and one for the banks, so rst drives two loads and
+    // every group leaves reset two cycles after rst in one and the same
+    // cycle. keep on each block stops synthesis from merging equal copies.
+    reg       lane_branch_rst;
+    reg       bank_branch_rst;
     reg [5:0] cache_rst;
-    reg [7:0] bank_rst;
     reg       sweep_rst;
     reg       queue_rst;
     reg       merge_rst;
+    reg [7:0] bank_rst;
     reg       count_rst;
     reg       control_rst;
 
+    // Branches
     (* keep *)
     always @(posedge clk or posedge rst)
-        if (rst) begin
-            cache_rst   <= 6'h3F;
+        if (rst)
+            lane_branch_rst <= 1'b1;
+        else
+            lane_branch_rst <= 1'b0;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            bank_branch_rst <= 1'b1;
+        else
+            bank_branch_rst <= 1'b0;
+
+    // Lane side
+    (* keep *)
+    always @(posedge clk or posedge lane_branch_rst)
+        if (lane_branch_rst) begin
+            cache_rst <= 6'h3F;
+            sweep_rst <= 1'b1;
+            queue_rst <= 1'b1;
+            merge_rst <= 1'b1;
+        end else begin
+            cache_rst <= 6'h00;
+            sweep_rst <= 1'b0;
+            queue_rst <= 1'b0;
+            merge_rst <= 1'b0;
+        end
+
+    // Banks and control
+    (* keep *)
+    always @(posedge clk or posedge bank_branch_rst)
+        if (bank_branch_rst) begin
             bank_rst    <= 8'hFF;
-            sweep_rst   <= 1'b1;
-            queue_rst   <= 1'b1;
-            merge_rst   <= 1'b1;
             count_rst   <= 1'b1;
             control_rst <= 1'b1;
         end else begin
-            cache_rst   <= 6'h00;
             bank_rst    <= 8'h00;
-            sweep_rst   <= 1'b0;
-            queue_rst   <= 1'b0;
-            merge_rst   <= 1'b0;
             count_rst   <= 1'b0;
             control_rst <= 1'b0;
         end
@@ -300,6 +327,7 @@ module eye_accumulator #(
     reg          flush_push;
     reg  [5:0]   flush_set;
     reg  [12:0]  flush_way;
+    reg  [7:0]   flush_banks;
     reg  [5:0]   moved_set;
     reg  [12:0]  moved_way;
     integer      move_lane;
@@ -320,8 +348,9 @@ module eye_accumulator #(
             flush_push <= |move;
 
     always @(posedge clk) begin
-        flush_set <= moved_set;
-        flush_way <= moved_way;
+        flush_set   <= moved_set;
+        flush_way   <= moved_way;
+        flush_banks <= 8'd1 << (moved_set[5:3] ^ {moved_way[6] ^ moved_way[3], moved_way[5], moved_way[4]});
     end
 
     // ========================================================================
@@ -346,19 +375,23 @@ module eye_accumulator #(
     // Flush queue
     // ========================================================================
     wire [7:0]   flush_picks;
-    wire [7:0]   flush_request_next;
+    wire         flush_pop = |flush_picks;
+    wire [7:0]   flush_on_hold;
+    wire [7:0]   flush_on_pop;
     wire [15:0]  flush_head;
 
     flush_queue flush_queue (
-        .clk          (clk),
-        .rst          (queue_rst),
-        .push         (flush_push),
-        .push_entry   (flush_entry),
-        .push_bank    (flush_bank),
-        .pop          (|flush_picks),
-        .room         (flush_room),
-        .head         (flush_head),
-        .request_next (flush_request_next)
+        .clk             (clk),
+        .rst             (queue_rst),
+        .push            (flush_push),
+        .push_entry      (flush_entry),
+        .push_bank       (flush_bank),
+        .push_banks      (flush_banks),
+        .pop             (flush_pop),
+        .room            (flush_room),
+        .head            (flush_head),
+        .request_on_hold (flush_on_hold),
+        .request_on_pop  (flush_on_pop)
     );
 
     // ========================================================================
@@ -415,7 +448,9 @@ module eye_accumulator #(
                 .request             (request[6*bank +: 6]),
                 .request_entries     (request_entries),
                 .lost                (bank_lost[6*bank +: 6]),
-                .flush_request_next  (flush_request_next[bank]),
+                .flush_pop           (flush_pop),
+                .flush_on_hold       (flush_on_hold[bank]),
+                .flush_on_pop        (flush_on_pop[bank]),
                 .flush_head          (flush_head),
                 .flush_pick          (flush_picks[bank]),
                 .plain_turn_ahead    (plain_turn_ahead),
