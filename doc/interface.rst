@@ -516,7 +516,7 @@ reset, and after the board reset until the listed logic is released.
 
 The SDRAM command, bank and address pins keep their reset states for one
 ``sdram_clk`` cycle after ``sdram_rst`` is released, and every unit of channel
-``k`` leaves reset in the ``proc_clk`` cycle after its synchronizer releases.
+``k`` leaves reset two ``proc_clk`` cycles after its synchronizer releases.
 
 4 Requests That Meet
 ********************

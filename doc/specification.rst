@@ -988,15 +988,18 @@ resumes with the host's settings after a clock loss. ``settings_rst`` is held
 from the board reset until ``READY[0]`` is seen again, because ``proc_clk``
 stops while the board reset holds PLL P.
 
-Each channel reset synchronizer drives only register copies: one for the
-capture's gearbox side, one each for the loop, lock detector, mapper, mask
-test and channel registers, and in the accumulator one per lane cache, bank,
-sweep, flush queue and control group. Every copy is set asynchronously by the
-synchronizer output and samples it, so all units of a channel leave reset in
-the same ``proc_clk`` cycle, one cycle after the synchronizer releases. A copy
-is never taken from another copy, because independent stages could release a
-cycle apart. The copies carry ``keep``, so synthesis does not merge them back
-into one net that spans the die. The SDRAM command, bank and address pin
+Each channel reset synchronizer drives four branch registers: one at the top
+level for the capture's gearbox side, one in the channel for its units, and
+two in the accumulator, one for the lane side and one for the banks. Every
+other copy samples a branch: the gearbox-side copy, one each for the loop,
+lock detector, mapper, mask test and channel registers, and in the
+accumulator one per lane cache, bank, sweep, flush queue, merge, count and
+control group. Every register is set asynchronously by the one ahead of it,
+and every copy is exactly two registers from the synchronizer, so all units of
+a channel leave reset in the same ``proc_clk`` cycle, two cycles after the
+synchronizer releases. Copies at unequal depths could release a cycle apart,
+so the tree is kept uniform. The branches and copies carry ``keep``, so
+synthesis does not merge them back into one net that spans the die. The SDRAM command, bank and address pin
 registers, the controller and the store likewise take their reset from copies
 of ``sdram_rst`` of their own, all released in the same ``sdram_clk`` cycle,
 one cycle after it.
