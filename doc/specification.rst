@@ -999,8 +999,8 @@ and every copy is exactly two registers from the synchronizer, so all units of
 a channel leave reset in the same ``proc_clk`` cycle, two cycles after the
 synchronizer releases. Copies at unequal depths could release a cycle apart,
 so the tree is kept uniform. The branches and copies carry ``keep``, so
-synthesis does not merge them back into one net that spans the die. The SDRAM command, bank and address pin
-registers, the controller and the store likewise take their reset from copies
+synthesis does not merge them back into one net that spans the die. The
+SDRAM command, bank and address pin registers, the controller and the store likewise take their reset from copies
 of ``sdram_rst`` of their own, all released in the same ``sdram_clk`` cycle,
 one cycle after it.
 
