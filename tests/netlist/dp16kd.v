@@ -5,8 +5,9 @@
 // one half of a row (ADx3) and leaves its bit 8 unused, the layout that the
 // yosys block RAM mapping assumes for ports of different widths. Width 36
 // writes through port A with DIB as the upper half and reads through port B
-// with DOA as the lower half, as yosys builds a PDPW16KD. Output registers
-// are not modelled, and a netlist that asks for them stops the run.
+// with DOA as the lower half, as yosys builds a PDPW16KD. REGMODE "OUTREG"
+// adds the output register, one more clock edge from address to data.
+// Any other REGMODE stops the run.
 `timescale 1ps / 1ps
 // verilator lint_off DECLFILENAME
 // verilator lint_off UNUSEDPARAM
@@ -127,14 +128,24 @@ module DP16KD #(
     reg  [17:0] out_a;
     reg  [17:0] out_b;
     reg  [17:0] out_low;
+    reg  [17:0] held_a;
+    reg  [17:0] held_b;
+    reg  [17:0] held_low;
 
-    // A 36-bit read puts its lower half on DOA
-    wire [17:0] doa = (DATA_WIDTH_B == 36) ? out_low : out_a;
+    localparam REGISTERED_A = (REGMODE_A == "OUTREG");
+    localparam REGISTERED_B = (REGMODE_B == "OUTREG");
+
+    // A 36-bit read puts its lower half on DOA. Both halves then pass the
+    // port B output register on CLKB with OCEB, because the PDPW16KD read
+    // port has one clock and one output enable.
+    wire [17:0] doa = (DATA_WIDTH_B == 36) ? (REGISTERED_B ? held_low : out_low) :
+                                             (REGISTERED_A ? held_a   : out_a);
+    wire [17:0] dob = REGISTERED_B ? held_b : out_b;
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
             DOA8,  DOA7,  DOA6,  DOA5,  DOA4,  DOA3,  DOA2,  DOA1,  DOA0} = doa;
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-            DOB8,  DOB7,  DOB6,  DOB5,  DOB4,  DOB3,  DOB2,  DOB1,  DOB0} = out_b;
+            DOB8,  DOB7,  DOB6,  DOB5,  DOB4,  DOB3,  DOB2,  DOB1,  DOB0} = dob;
 
     // Chip select decode, the last three characters of "0bxyz"
     wire [2:0] decode_a = {CSDECODE_A[23:16] == "1", CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"};
@@ -145,7 +156,8 @@ module DP16KD #(
     wire clock_a = (CLKAMUX == "INV") ? ~CLKA : CLKA;
     wire clock_b = (CLKBMUX == "INV") ? ~CLKB : CLKB;
 
-    // RST clears the output latch at the clock edge, or at once in ASYNC mode
+    // RST clears the output latch and register at the clock edge, or at once
+    // in ASYNC mode
     wire reset_now_a = (RESETMODE == "ASYNC") & RSTA;
     wire reset_now_b = (RESETMODE == "ASYNC") & RSTB;
 
@@ -169,11 +181,16 @@ module DP16KD #(
     initial begin
         for (row = 0; row < 1024; row = row + 1)
             rows[row] = CONTENTS[20*row +: 18];
-        out_a   = 18'd0;
-        out_b   = 18'd0;
-        out_low = 18'd0;
-        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-            $fatal(1, "%m: output registers are not modelled");
+        out_a    = 18'd0;
+        out_b    = 18'd0;
+        out_low  = 18'd0;
+        held_a   = 18'd0;
+        held_b   = 18'd0;
+        held_low = 18'd0;
+        if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+            $fatal(1, "%m: REGMODE %0s / %0s is not modelled", REGMODE_A, REGMODE_B);
+        if (DATA_WIDTH_B == 36 && REGMODE_A != REGMODE_B)
+            $fatal(1, "%m: a 36-bit read needs the same REGMODE on both ports");
         if (DATA_WIDTH_B == 36 && DATA_WIDTH_A != 36)
             $fatal(1, "%m: a 36-bit read needs a 36-bit write port");
     end
@@ -237,21 +254,27 @@ module DP16KD #(
 
     always @(posedge clock_a or posedge reset_now_a)
         if (RSTA) begin
-            out_a <= 18'd0;
-        end else if (CEA && select_a) begin
-            if (DATA_WIDTH_A == 36) begin
-                if (WEA) begin
-                    rows[wide_row]     <= (rows[wide_row] & ~low_mask) | (data_a & low_mask);
-                    rows[wide_row + 1] <= (rows[wide_row + 1] & ~high_mask) | (data_b & high_mask);
-                end
-            end else if (WEA) begin
-                rows[address_a[13:4]] <= merged(address_a, DATA_WIDTH_A, data_a);
-                if (WRITEMODE_A == "WRITETHROUGH")
-                    out_a <= data_a;
-                else if (WRITEMODE_A == "READBEFOREWRITE")
+            out_a  <= 18'd0;
+            held_a <= 18'd0;
+        end else begin
+            if (OCEA)
+                held_a <= out_a;
+
+            if (CEA && select_a) begin
+                if (DATA_WIDTH_A == 36) begin
+                    if (WEA) begin
+                        rows[wide_row]     <= (rows[wide_row] & ~low_mask) | (data_a & low_mask);
+                        rows[wide_row + 1] <= (rows[wide_row + 1] & ~high_mask) | (data_b & high_mask);
+                    end
+                end else if (WEA) begin
+                    rows[address_a[13:4]] <= merged(address_a, DATA_WIDTH_A, data_a);
+                    if (WRITEMODE_A == "WRITETHROUGH")
+                        out_a <= data_a;
+                    else if (WRITEMODE_A == "READBEFOREWRITE")
+                        out_a <= read_word(address_a, DATA_WIDTH_A);
+                end else begin
                     out_a <= read_word(address_a, DATA_WIDTH_A);
-            end else begin
-                out_a <= read_word(address_a, DATA_WIDTH_A);
+                end
             end
         end
 
@@ -262,20 +285,29 @@ module DP16KD #(
 
     always @(posedge clock_b or posedge reset_now_b)
         if (RSTB) begin
-            out_b   <= 18'd0;
-            out_low <= 18'd0;
-        end else if (CEB && select_b) begin
-            if (DATA_WIDTH_B == 36) begin
-                out_low <= rows[read_row];
-                out_b   <= rows[read_row + 1];
-            end else if (WEB && DATA_WIDTH_A != 36) begin
-                rows[address_b[13:4]] <= merged(address_b, DATA_WIDTH_B, data_b);
-                if (WRITEMODE_B == "WRITETHROUGH")
-                    out_b <= data_b;
-                else if (WRITEMODE_B == "READBEFOREWRITE")
+            out_b    <= 18'd0;
+            out_low  <= 18'd0;
+            held_b   <= 18'd0;
+            held_low <= 18'd0;
+        end else begin
+            if (OCEB) begin
+                held_b   <= out_b;
+                held_low <= out_low;
+            end
+
+            if (CEB && select_b) begin
+                if (DATA_WIDTH_B == 36) begin
+                    out_low <= rows[read_row];
+                    out_b   <= rows[read_row + 1];
+                end else if (WEB && DATA_WIDTH_A != 36) begin
+                    rows[address_b[13:4]] <= merged(address_b, DATA_WIDTH_B, data_b);
+                    if (WRITEMODE_B == "WRITETHROUGH")
+                        out_b <= data_b;
+                    else if (WRITEMODE_B == "READBEFOREWRITE")
+                        out_b <= read_word(address_b, DATA_WIDTH_B);
+                end else begin
                     out_b <= read_word(address_b, DATA_WIDTH_B);
-            end else begin
-                out_b <= read_word(address_b, DATA_WIDTH_B);
+                end
             end
         end
 
