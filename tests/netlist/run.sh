@@ -47,10 +47,12 @@ mkdir -p "$build"
 # ----------------------------------------------------------------------------
 # Simulation models
 # ----------------------------------------------------------------------------
-# The yosys library with everything it includes covers the fabric cells. The
-# models of rtl/sim cover the other primitives, except where the library has
-# its own (TRELLIS_DPR16X4, with its clock and enable options), and IDDRX2F,
-# whose $random is replaced by a repeatable copy for both sides.
+# The yosys library with everything it includes covers the fabric cells,
+# and with them the I/O-cell registers (IFS1P3DX and the like), which
+# synthesis maps to TRELLIS_FF. The models of rtl/sim cover the other
+# primitives, except where the library has its own (TRELLIS_DPR16X4, with its
+# clock and enable options), and IDDRX2F, whose $random is replaced by a
+# repeatable copy for both sides.
 library=("$cells")
 for include in $(grep -o '`include "[^"]*"' "$cells" | cut -d'"' -f2); do
     library+=("$datdir/lattice/$include")
@@ -67,6 +69,13 @@ for file in rtl/sim/*.v; do
         netlist_models+=("$file")
     fi
 done
+
+# The bridge inputs must pass one delay model on both sides, and the library
+# declares DELAYG only as a black box.
+if ! printf '%s\n' "${netlist_models[@]}" | grep -qx rtl/sim/delayg.v; then
+    echo "FAIL models: the netlist's DELAYG would not be taken from rtl/sim/delayg.v"
+    exit 1
+fi
 
 # ----------------------------------------------------------------------------
 # Model library
