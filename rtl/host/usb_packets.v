@@ -67,22 +67,6 @@ module usb_packets (
     sync_bit online_sync_bit (.clk(clk), .rst(rst), .d(packer_online), .q(online_sync));
     sync_bit cleared_sync_bit (.clk(clk), .rst(rst), .d(packer_cleared), .q(cleared_sync));
 
-    // The count is decoded into a register, which only delays a packet
-    reg [8:0] written_decoded;
-    reg [8:0] packets_written;
-    integer   b;
-    always @(*) begin
-        written_decoded[8] = written_gray_sync[8];
-        for (b = 7; b >= 0; b = b - 1)
-            written_decoded[b] = written_decoded[b + 1] ^ written_gray_sync[b];
-    end
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            packets_written <= 9'd0;
-        else
-            packets_written <= written_decoded;
-
     // ========================================================================
     // Response buffer, 16 words of whole packets
     // ========================================================================
@@ -98,6 +82,7 @@ module usb_packets (
     reg [16:0] response_data;
     wire       response_pop;
     wire       response_start;
+    reg        response_waiting;
 
     // Reply words are registered once before the memory. The room flag
     // still covers a whole reply, because the parser leaves at least one
@@ -117,6 +102,7 @@ module usb_packets (
             response_count   <= 5'd0;
             response_room    <= 1'b1;
             response_packets <= 3'd0;
+            response_waiting <= 1'b0;
         end else begin
             response_store <= response_push;
             response_data  <= response_word;
@@ -128,6 +114,7 @@ module usb_packets (
             response_room    <= (response_next <= 5'd10);
             response_packets <= response_packets + {2'd0, response_store & response_data[16]}
                                                  - {2'd0, response_start};
+            response_waiting <= (response_packets != 3'd0);
         end
 
     // ========================================================================
@@ -141,6 +128,7 @@ module usb_packets (
     localparam P_MASK     = 4'd5;
     localparam P_DISCARD  = 4'd6;
     localparam P_DECODE   = 4'd7;
+    localparam P_ROOM     = 4'd8;
 
     localparam OP_WRITE    = 4'h1;
     localparam OP_READ     = 4'h2;
@@ -167,6 +155,7 @@ module usb_packets (
     reg [1:0]  reply_status;
     reg [2:0]  reply_index;
     reg [2:0]  reply_last;
+    reg        reply_final;
     reg        snapshot_request;
 
     // Opcode decoded with the header
@@ -179,6 +168,7 @@ module usb_packets (
 
     // Argument checks, registered in P_DECODE
     reg argument_zero;
+    reg segment_read;
     reg mask_over;
     reg mask_empty;
 
@@ -189,17 +179,18 @@ module usb_packets (
     always @(posedge clk or posedge rst)
         if (rst) begin
             argument_zero <= 1'b1;
+            segment_read  <= 1'b0;
             mask_over     <= 1'b0;
             mask_empty    <= 1'b1;
         end else begin
             argument_zero <= (argument[0] == 16'd0);
+            segment_read  <= op_segment && (argument[0] != 16'd0);
             mask_over     <= (mask_end > 17'd1024);
             mask_empty    <= (argument[2] == 16'd0);
         end
 
     // segment reads wait here while one read is open and one is queued
-    assign segment_place = (parse_state == P_DISPATCH) && op_segment && segment_live &&
-                           segment_slot_free && !argument_zero;
+    assign segment_place = (parse_state == P_DISPATCH) && segment_read && segment_live && segment_slot_free;
     assign segment_count = argument[0];
 
     wire parse_pop = rx_valid && (parse_state == P_HEADER || parse_state == P_ARGUMENT ||
@@ -207,9 +198,10 @@ module usb_packets (
                                   (parse_state == P_MASK && !mask_done));
     assign rx_pop = parse_pop;
 
-    // A reply is written whole, so the space is checked before its first
-    // word. The check is registered and asks room for the longest reply.
-    assign response_push = (parse_state == P_RESPOND) && (reply_index != 3'd0 || response_room);
+    // A reply is written whole, so the space is checked in a state of its
+    // own before the first word. The check is registered and asks room for
+    // the longest reply.
+    assign response_push = (parse_state == P_RESPOND);
 
     // reply words
     always @(*) begin
@@ -271,6 +263,7 @@ module usb_packets (
             reply_status     <= 2'd0;
             reply_index      <= 3'd0;
             reply_last       <= 3'd0;
+            reply_final      <= 1'b0;
             snapshot_request <= 1'b0;
             bus_sequence     <= 2'd0;
             bus_address      <= 16'h0000;
@@ -290,6 +283,7 @@ module usb_packets (
                         op_segment     <= (rx_data[15:12] == OP_SEGMENT);
                         argument_index <= 2'd0;
                         reply_index    <= 3'd0;
+                        reply_final    <= 1'b0;
                         case (rx_data[15:12])
                             OP_WRITE: begin
                                 argument_last <= 2'd2;
@@ -305,7 +299,7 @@ module usb_packets (
                             end
                             default: begin
                                 reply_last  <= 3'd2;
-                                parse_state <= P_RESPOND;
+                                parse_state <= P_ROOM;
                             end
                         endcase
                     end
@@ -337,7 +331,7 @@ module usb_packets (
                             parse_state  <= P_BUS;
                         end else begin
                             reply_status <= 2'd1;
-                            parse_state  <= P_RESPOND;
+                            parse_state  <= P_ROOM;
                         end
                     end else if (op_mask) begin
                         // rows past the table are refused before any write
@@ -355,35 +349,36 @@ module usb_packets (
                     end else if (op_segment) begin
                         if (!segment_live) begin
                             reply_last  <= 3'd2;
-                            parse_state <= P_RESPOND;
+                            parse_state <= P_ROOM;
                         end else if (argument_zero || segment_slot_free)
                             parse_state <= P_HEADER;
                     end else begin
                         reply_last  <= 3'd2;
-                        parse_state <= P_RESPOND;
+                        parse_state <= P_ROOM;
                     end
 
                 // An answer counts once its sequence has matched for two
                 // cycles with the control domain up, which filters the
-                // transient of a control reset.
+                // transient of a control reset. The third match is counted
+                // too, so the answer is taken from a register a cycle later.
                 P_BUS: begin
                     bus_timer     <= bus_timer + 10'd1;
                     bus_expired   <= (bus_timer == 10'h3FE);
-                    answer_stable <= answer_match ? (answer_stable == 2'd2 ? 2'd2 : answer_stable + 2'd1) : 2'd0;
-                    if (answer_match && answer_stable == 2'd2) begin
+                    answer_stable <= answer_match ? (answer_stable == 2'd3 ? 2'd3 : answer_stable + 2'd1) : 2'd0;
+                    if (answer_stable == 2'd3) begin
                         if (op_read)
                             reply_data <= bus_read_data;
                         reply_status <= bus_status;
                         mask_failed  <= mask_failed | (bus_status != 2'd0);
-                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
+                        parse_state  <= op_mask ? P_MASK : P_ROOM;
                     end else if (!bus_up_sync) begin
                         reply_status <= 2'd1;
                         mask_failed  <= 1'b1;
-                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
+                        parse_state  <= op_mask ? P_MASK : P_ROOM;
                     end else if (bus_expired) begin
                         reply_status <= 2'd2;
                         mask_failed  <= 1'b1;
-                        parse_state  <= op_mask ? P_MASK : P_RESPOND;
+                        parse_state  <= op_mask ? P_MASK : P_ROOM;
                     end
                 end
 
@@ -392,7 +387,7 @@ module usb_packets (
                 P_MASK:
                     if (mask_done) begin
                         reply_status <= {1'b0, mask_failed};
-                        parse_state  <= P_RESPOND;
+                        parse_state  <= P_ROOM;
                     end else if (rx_valid) begin
                         mask_remaining <= mask_remaining - 16'd1;
                         mask_done      <= (mask_remaining == 16'd1);
@@ -410,13 +405,17 @@ module usb_packets (
                         end
                     end
 
-                P_RESPOND:
-                    if (response_push) begin
-                        reply_index <= reply_index + 3'd1;
-                        if (reply_index == reply_last)
-                            parse_state <= (op_bus || op_mask || op_segment) ? P_HEADER : P_DISCARD;
-                        idle_cycles <= 5'd0;
-                    end
+                P_ROOM:
+                    if (response_room)
+                        parse_state <= P_RESPOND;
+
+                P_RESPOND: begin
+                    reply_index <= reply_index + 3'd1;
+                    reply_final <= (reply_index + 3'd1 == reply_last);
+                    idle_cycles <= 5'd0;
+                    if (reply_final)
+                        parse_state <= (op_bus || op_mask || op_segment) ? P_HEADER : P_DISCARD;
+                end
 
                 P_DISCARD:
                     if (rx_valid)
@@ -454,11 +453,18 @@ module usb_packets (
     reg [3:0]  local_pending;
     reg [15:0] chunk_sequence [0:3];
     reg [8:0]  packets_read;
+    reg [8:0]  read_count_gray;
+    reg        written_zero;
     reg [10:0] read_pointer;
     reg        packet_ready;
 
-    // The ready flag is a cycle old, so the arbiter rests for a cycle after
-    // each snapshot packet before it reads the flag again.
+    // The packet counts are compared in Gray code, so the published count
+    // needs no decode.
+    wire [8:0] read_count_next = packets_read + 9'd1;
+
+    // The ready flags are a cycle old, so the arbiter rests for a cycle
+    // after each snapshot and trailer packet before it reads them again. A
+    // response packet is longer than the age of its flag.
     wire snapshot_live = (fifo_state == F_RUN) || (fifo_state == F_DRAIN);
 
     // ========================================================================
@@ -481,10 +487,16 @@ module usb_packets (
     reg [1:0]  word_place;
     reg [8:0]  words_left;
     reg        left_one;
-    reg [3:0]  packet_type;
+    reg        packet_chunk;
+    reg        packet_trailer;
+    reg        empty_end;
     reg [1:0]  packet_channel;
     reg [1:0]  local_channel;
     reg [2:0]  local_index;
+    reg        local_primed;
+    reg        local_sent;
+    reg [15:0] local_sequence;
+    reg [15:0] local_data;
 
     // The memory output is registered once more before use. Only the header
     // and length are read ahead, and the rest of the packet is issued once
@@ -493,39 +505,38 @@ module usb_packets (
     // source restarts as soon as the bridge takes a word. The flag is a
     // cycle old, so it leaves room for the word issued meanwhile.
     // The issue and end of a packet come from counters that run down from
-    // the length, so no compare with the length sits in front of them.
+    // the length, so no compare with the length sits in front of them. A
+    // packet of length 0 ends a cycle after its length word, from a flag.
     wire [3:0] flight      = {3'd0, tx_push} + {3'd0, ram_valid} + {3'd0, word_valid} + {2'd0, segment_flight};
     reg        tx_room;
     wire       issue       = (arbiter_state == A_SNAPSHOT) && tx_room && issue_more;
     wire       length_zero = (word_data[8:0] == 9'd0);
     wire       length_word = word_valid && (word_place == 2'd1);
-    wire       word_final  = word_valid && ((word_place == 2'd1) ? length_zero : (word_place[1] && left_one));
+    wire       word_final  = (word_valid && word_place[1] && left_one) || empty_end;
 
     assign ram_read_enable  = issue;
     assign ram_read_address = issue_pointer[9:0];
-    assign response_start   = (arbiter_state == A_IDLE) && (response_packets != 3'd0);
-    assign response_pop     = (arbiter_state == A_RESPONSE) && tx_room && (response_count != 5'd0);
+    assign response_start   = (arbiter_state == A_IDLE) && response_waiting;
+    // A response packet is whole in the buffer before the arbiter leaves
+    // idle, so a pop needs no count.
+    assign response_pop     = (arbiter_state == A_RESPONSE) && tx_room;
 
-    wire local_ready = (local_pending != 4'd0) && (fifo_state != F_DRAIN);
+    // others_idle is registered from the same inputs as the three ready
+    // flags and is set only when all of them will be clear.
+    reg  local_ready;
+    reg  others_idle;
+    wire drain_next = (fifo_state == F_DRAIN) || (fifo_state == F_RUN && !online_sync);
 
     // segments go last, after every response and snapshot packet
-    assign segment_start = (arbiter_state == A_IDLE) && (response_packets == 3'd0) && !packet_ready &&
-                           !local_ready && segment_waiting;
+    assign segment_start = (arbiter_state == A_IDLE) && others_idle && segment_waiting;
     assign segment_room  = tx_room;
 
     wire [1:0] local_next = local_pending[0] ? 2'd0 : local_pending[1] ? 2'd1 :
                             local_pending[2] ? 2'd2 : 2'd3;
 
-    reg [15:0] local_word;
-    always @(*)
-        case (local_index)
-            3'd0:    local_word = {4'h3, local_channel,
-                                   chunk_sent[local_channel] ? chunk_sequence[local_channel][9:0] : 10'd0};
-            3'd1:    local_word = 16'd4;
-            3'd2:    local_word = chunk_sent[local_channel] ? chunk_sequence[local_channel] : 16'd0;
-            3'd3:    local_word = CUT_FLAGS | {7'd0, chunk_sent[local_channel], 8'd0};
-            default: local_word = 16'd0;
-        endcase
+    // trailer fields of the chosen channel
+    wire        chosen_sent     = chunk_sent[local_channel];
+    wire [15:0] chosen_sequence = chosen_sent ? chunk_sequence[local_channel] : 16'd0;
 
     integer k;
     always @(posedge clk or posedge rst)
@@ -541,10 +552,16 @@ module usb_packets (
             word_place      <= 2'd0;
             words_left      <= 9'd0;
             left_one        <= 1'b0;
-            packet_type     <= 4'd0;
+            packet_chunk    <= 1'b0;
+            packet_trailer  <= 1'b0;
+            empty_end       <= 1'b0;
             packet_channel  <= 2'd0;
             local_channel   <= 2'd0;
             local_index     <= 3'd0;
+            local_primed    <= 1'b0;
+            local_sent      <= 1'b0;
+            local_sequence  <= 16'h0000;
+            local_data      <= 16'h0000;
             tx_push         <= 1'b0;
             tx_data         <= 16'h0000;
             fifo_state      <= F_SETTLE;
@@ -554,8 +571,12 @@ module usb_packets (
             chunk_sent      <= 4'd0;
             local_pending   <= 4'd0;
             packets_read    <= 9'd0;
+            read_count_gray <= 9'd0;
+            written_zero    <= 1'b1;
             read_pointer    <= 11'd0;
             packet_ready    <= 1'b0;
+            local_ready     <= 1'b0;
+            others_idle     <= 1'b1;
             read_pointer_gray <= 11'd0;
             snapshot_toggle <= 4'd0;
             for (k = 0; k < 4; k = k + 1)
@@ -566,13 +587,21 @@ module usb_packets (
             ram_valid  <= issue;
             word_valid <= ram_valid;
             word_data  <= ram_read_data;
+            empty_end  <= length_word && length_zero;
             read_pointer_gray <= read_pointer ^ (read_pointer >> 1);
-            packet_ready      <= snapshot_live && (packets_written != packets_read);
+            packet_ready      <= snapshot_live && (written_gray_sync != read_count_gray);
+            written_zero      <= (written_gray_sync == 9'd0);
+            local_ready       <= (local_pending != 4'd0) && !drain_next;
+            others_idle       <= (response_packets == 3'd0) &&
+                                 !(snapshot_live && (written_gray_sync != read_count_gray)) &&
+                                 !((local_pending != 4'd0) && !drain_next);
 
             // arbiter
             case (arbiter_state)
-                A_IDLE:
-                    if (response_packets != 3'd0)
+                // A segment starts only while the other flags are clear, so
+                // its late flag is left out of their branches.
+                A_IDLE: begin
+                    if (response_waiting)
                         arbiter_state <= A_RESPONSE;
                     else if (packet_ready && snapshot_live) begin
                         issue_pointer <= read_pointer;
@@ -583,9 +612,12 @@ module usb_packets (
                     end else if (local_ready) begin
                         local_channel <= local_next;
                         local_index   <= 3'd0;
+                        local_primed  <= 1'b0;
                         arbiter_state <= A_LOCAL;
-                    end else if (segment_waiting)
+                    end
+                    if (segment_start)
                         arbiter_state <= A_SEGMENT;
+                end
 
                 A_RESPONSE:
                     if (response_pop) begin
@@ -617,18 +649,20 @@ module usb_packets (
                         if (word_place != 2'd3)
                             word_place <= word_place + 2'd1;
                         if (word_place == 2'd0) begin
-                            packet_type    <= word_data[15:12];
+                            packet_chunk   <= (word_data[15:12] == 4'h2);
+                            packet_trailer <= (word_data[15:12] == 4'h3);
                             packet_channel <= word_data[11:10];
                         end
-                        if (word_place == 2'd2 && packet_type == 4'h2) begin
+                        if (word_place == 2'd2 && packet_chunk) begin
                             chunk_sequence[packet_channel] <= word_data;
                             chunk_sent[packet_channel]     <= 1'b1;
                         end
                     end
                     if (word_final) begin
-                        packets_read  <= packets_read + 9'd1;
-                        arbiter_state <= A_REST;
-                        if (packet_type == 4'h3) begin
+                        packets_read    <= packets_read + 9'd1;
+                        read_count_gray <= read_count_next ^ (read_count_next >> 1);
+                        arbiter_state   <= A_REST;
+                        if (packet_trailer) begin
                             outstanding[packet_channel] <= 1'b0;
                             chunk_sent[packet_channel]  <= 1'b0;
                         end
@@ -646,16 +680,29 @@ module usb_packets (
                             arbiter_state <= A_IDLE;
                     end
 
+                // The trailer fields are taken in a first cycle, and every
+                // word is registered a cycle before it is sent.
                 A_LOCAL:
-                    if (tx_room) begin
+                    if (!local_primed) begin
+                        local_primed   <= 1'b1;
+                        local_sent     <= chosen_sent;
+                        local_sequence <= chosen_sequence;
+                        local_data     <= {4'h3, local_channel, chosen_sequence[9:0]};
+                    end else if (tx_room) begin
                         tx_push     <= 1'b1;
-                        tx_data     <= local_word;
+                        tx_data     <= local_data;
                         local_index <= local_index + 3'd1;
+                        case (local_index)
+                            3'd0:    local_data <= 16'd4;
+                            3'd1:    local_data <= local_sequence;
+                            3'd2:    local_data <= CUT_FLAGS | {7'd0, local_sent, 8'd0};
+                            default: local_data <= 16'h0000;
+                        endcase
                         if (local_index == 3'd5) begin
                             local_pending[local_channel] <= 1'b0;
                             outstanding[local_channel]   <= 1'b0;
                             chunk_sent[local_channel]    <= 1'b0;
-                            arbiter_state                <= A_IDLE;
+                            arbiter_state                <= A_REST;
                         end
                     end
 
@@ -682,13 +729,14 @@ module usb_packets (
 
                 F_DOWN:
                     if (!online_sync && arbiter_state != A_SNAPSHOT && arbiter_state != A_REST) begin
-                        read_pointer  <= 11'd0;
-                        packets_read  <= 9'd0;
-                        fifo_state    <= F_ZERO;
+                        read_pointer    <= 11'd0;
+                        packets_read    <= 9'd0;
+                        read_count_gray <= 9'd0;
+                        fifo_state      <= F_ZERO;
                     end
 
                 F_ZERO:
-                    if (cleared_sync && packets_written == 9'd0) begin
+                    if (cleared_sync && written_zero) begin
                         fifo_ready <= 1'b1;
                         fifo_state <= F_UP;
                     end
