@@ -83,10 +83,13 @@ The `usb_clk` side is pipelined so that no decision waits on a wide compare.
 The parser registers the opcode with the header and checks the arguments in a
 cycle of their own before it acts on them, and every reply word passes a
 register on its way into the response buffer. The published snapshot packet
-count is decoded into a register and compared into a registered ready flag,
-so the arbiter rests for one cycle after each snapshot packet before it reads
-that flag again. A snapshot packet is issued and ended by counters that run
-down from its length. Each of these stages adds one `usb_clk` cycle between
+count is compared in Gray code with a Gray copy of the read count into a
+registered ready flag, so the arbiter rests for one cycle after each snapshot
+packet and each trailer it makes before it reads that flag again. A reply
+waits one cycle in a state that checks the response buffer room before its
+first word, and a register answer is taken one cycle after its third matching
+cycle. A snapshot packet is issued and ended by counters that run down from
+its length. Each of these stages adds one `usb_clk` cycle between
 packets and none inside a packet, which still moves a word on every edge
 that TXE_N allows.
 
