@@ -237,6 +237,15 @@ module register_master #(
                 default:
                     state <= S_IDLE;
             endcase
+
+            // The processing side answers with code 0 after its reset, so the
+            // request code returns to 0 while that side is down. A first
+            // request coded 0 would otherwise match the reset answer and
+            // return its zero data as a good read. The jump can change both
+            // bits, which is safe because the far synchronizers stay in reset
+            // through the PLL P lock hold that follows it.
+            if (!proc_up_sync)
+                channel_sequence <= 2'd0;
         end
 
     // ========================================================================
@@ -262,6 +271,7 @@ module register_master #(
             config_stable <= config_match ? (config_stable == 2'd2 ? 2'd2 : config_stable + 2'd1) : 2'd0;
 
             if (!proc_up_sync) begin
+                config_sequence     <= 2'd0;
                 config_busy         <= 1'b0;
                 swap_count_register <= 32'd0;
             end else if (!config_busy) begin
