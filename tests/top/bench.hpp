@@ -69,6 +69,8 @@ struct RunSetting {
     int      segment_batch   = 16;      // segments asked for by one read
     int      segments_least  = 0;       // segments that must be read back whole
     bool     retrain         = true;    // retrain once the settings are written
+    int      release_shift   = 0;       // usb_clk cycles added before the reads across a release
+    int      release_code    = -1;      // channel request code before the proc_clk reset, -1 for any
     std::vector<std::string> resets;
 };
 
@@ -376,6 +378,7 @@ public:
     bool ctrl_rst() const { return root->analyzer_top__DOT__ctrl_rst; }
     bool channel_rst(int k) const { return (root->analyzer_top__DOT__channel_rst >> k) & 1; }
     bool store_ready() const { return root->analyzer_top__DOT__store_ready; }
+    int channel_code() const { return root->analyzer_top__DOT__host__DOT__master__DOT__channel_sequence; }
     uint8_t slots_free() const { return root->analyzer_top__DOT__sdram__DOT__store__DOT__free; }
 
     // ------------------------------------------------------------------------

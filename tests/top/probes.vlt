@@ -26,6 +26,7 @@ public_flat_rd -module "analyzer_top" -var "seg_done"
 // Processing domain and store
 public_flat_rd -module "core_proc" -var "timestamp"
 public_flat_rd -module "segment_store" -var "free"
+public_flat_rd -module "register_master" -var "channel_sequence"
 
 // Channel state seen by the model
 public_flat_rd -module "channel" -var "active_side"

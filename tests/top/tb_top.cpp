@@ -106,6 +106,8 @@ bool load_case(const std::string& file, RunSetting& setting)
         else if (key == "segment_batch")   setting.segment_batch = int(value);
         else if (key == "segments_least")  setting.segments_least = int(value);
         else if (key == "retrain")         setting.retrain = value != 0;
+        else if (key == "release_shift")   setting.release_shift = int(value);
+        else if (key == "release_code")    setting.release_code = int(value);
         else return bad();
     }
 
@@ -114,6 +116,10 @@ bool load_case(const std::string& file, RunSetting& setting)
     if (setting.stall_shortest < 2) {
         std::printf("FAIL case file %s: stall_shortest %d is below the 2 edges of the TXE_N rule\n", file.c_str(),
                     setting.stall_shortest);
+        return false;
+    }
+    if (setting.release_code < -1 || setting.release_code > 3) {
+        std::printf("FAIL case file %s: release_code must be a code of 0 to 3, or -1\n", file.c_str());
         return false;
     }
     if (setting.clock_loss == 0 || setting.clock_loss > 3) {
@@ -322,7 +328,7 @@ private:
     void access_at_release(int k, const std::string& label)
     {
         bench_.run_until([&] { return !bench_.channel_rst(k); }, 3000 * kUs);
-        host_.run_for(2 * kUs);
+        host_.run_for(2 * kUs + uint64_t(setting_.release_shift) * 10 * kNs);
         std::vector<int> tags;
         for (int i = 0; i < 48; i++)
             tags.push_back(host_.send_register(false, channel_register(k, kChStatus), 0));
@@ -813,6 +819,22 @@ private:
         int stored_before = 0;
         for (const ExpectedSegment& s : bench_.segments)
             stored_before += s.state == ExpectedSegment::stored;
+
+        // Channel request code before the stop. At code 2 the next access
+        // granted is coded 0, the answer code the processing side holds
+        // after its reset.
+        const int code_before = bench_.channel_code();
+        if (setting_.release_code >= 0) {
+            int code_reads = 0;
+            for (; code_reads < 4 && bench_.channel_code() != setting_.release_code; code_reads++)
+                host_.read(channel_register(0, kChStatus));
+            expect(bench_.channel_code() == setting_.release_code,
+                   format("channel request code %d when ADC 0 stops", setting_.release_code),
+                   format("code %d after %d ch0 reads from code %d", bench_.channel_code(), code_reads,
+                          code_before));
+        } else {
+            std::printf("NOTE channel request code %d when ADC 0 stops\n", code_before);
+        }
 
         bench_.stop_adc(0, true);
         stop_ps_ = bench_.now_ps;

@@ -94,13 +94,22 @@ by the store-slot check.
 |---------------------------|-----------------------------------|--------------------------------------------------------------------|
 | ADC `k` clock loss        | ADC `k` clock and lanes stop      | `READY`, `CLOCK_LOST`, `CLOCKS`, status 1 in reset, trailer alone, reads across the ready return, resume without host action, other channels bit-exact |
 | Channel 2 retrain         | `TRAIN` write of bit 2            | status 1 and refused mask load in reset, only ADC 2's test pattern high, other channels bit-exact (design review R6), `CLOCK_LOST` unset |
-| Processing domain         | ADC 0 clock stops during a drain  | `proc_rst`, every channel in reset, cut trailer with chunks, `SWAP_COUNT` 0, whole segments still read back, resume time (design review R13) |
+| Processing domain         | ADC 0 clock stops during a drain  | `proc_rst`, every channel in reset, cut trailer with chunks, `SWAP_COUNT` 0, whole segments still read back, reads across the ready return, resume time (design review R13) |
 | Bridge clock              | `usb_clk` stops inside a segment packet | no `usb_rst`, the packet finished whole, sequence runs on          |
 | PLL S unlock              | oscillator stops for 20 us        | every domain reset, held read answered after the release, segment reads status 1 until the SDRAM is set up, `CONTROL` and `SWAP_INTERVAL` defaults |
 | Board reset               | `reset_n` low for 2 us            | as the PLL S unlock, and the channel settings at their defaults    |
 
 `sdram_rst` is asserted only with `ctrl_rst` (PLL S unlock or the board
 reset), so the SDRAM domain is reset alone by no case.
+
+The processing side holds answer code 0 after its reset. With
+`release_code` set in a case file, channel 0 is read before ADC 0 stops until
+the channel request code of the register bus has that value, otherwise the
+code is printed in a NOTE line. At code 2 the first channel access granted
+after the `proc_clk` reset would be coded 0, so a stale answer taken as the
+read fails the reads across the ready return. These reads start 2 us after
+the channel release, and `release_shift` delays them by that many `usb_clk`
+cycles to move the first granted read against the rise of the ready bit.
 
 3 Running
 ---------
@@ -123,6 +132,7 @@ The case files are listed below.
 | `short`             | failures at 50,000 a second, one snapshot round with a merged request and ADC 2 stopped during its drain |
 | `short-resets`      | channel 2 retrain, ADC 1 and ADC 3 clock losses, a `usb_clk` stop           |
 | `short-domains`     | ADC 0 clock loss, PLL S unlock, board reset                                |
+| `short-proc`        | ADC 0 clock loss with the channel request code at 2                        |
 | `long`              | three rounds of 700,000 cycles (10 ms) with failures at 50,000 a second, at least 1,000 segments |
 | `long-resets`       | as `short-resets`, then a snapshot round                                   |
 | `long-domains`      | as `short-domains`, then a snapshot round                                  |
