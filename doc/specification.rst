@@ -1940,7 +1940,11 @@ and never launched. The destination flops of the handshake share
 within 256 ``ctrl_clk`` cycles (5.12 us) is answered with status 2. The
 bridge side has its own timeout of 1,024 ``usb_clk`` cycles. Each request
 carries a 2-bit Gray sequence number, so a late answer is recognised and
-ignored. A channel request passes a shared register stage and a stage of its
+ignored. The ``proc_clk`` side answers with sequence number 0 after its reset,
+so while ``proc_clk`` is in reset the register bus returns the sequence
+numbers of its channel requests and of the configuration loop to 0. The first
+request after the reset is numbered 1, and the reset value is never taken as
+its answer. A channel request passes a shared register stage and a stage of its
 own channel, placed beside it, and every channel access is acknowledged 4
 ``proc_clk`` cycles after its request, so the timeout is reached only when the
 domain is reset during the access.
