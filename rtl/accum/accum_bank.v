@@ -10,9 +10,9 @@ module accum_bank (
     input  wire [95:0]  request_entries,
     output wire [5:0]   lost,
 
-    // Flush queue head, shared by every bank, and its request for the next
-    // cycle with and without a pop in this one
-    input  wire         flush_pop,
+    // Flush queue head, shared by every bank, the picks of every bank and
+    // this bank's flush request for the next cycle with and without a pop
+    input  wire [7:0]   flush_picks,
     input  wire         flush_on_hold,
     input  wire         flush_on_pop,
     input  wire [15:0]  flush_head,
@@ -115,13 +115,21 @@ module accum_bank (
     wire [5:0]  occupied_ahead = occupied_next & ~occupied_rest[5:0];
     wire        any_urgent     = ~urgent_rest[13];
 
-    // The flush request arrives late through the pops of all eight banks,
+    // The flush request arrives late through the picks of all eight banks,
     // so both picks are formed and it selects at the end. The request is
-    // chosen here by the pop from the two that the flush queue forms from
-    // registers, so the path from a pick in another bank passes no logic of
-    // the flush queue. A requesting flush queue is urgent and competes only
-    // with urgent lanes.
-    wire        flush_request_next = flush_pop ? flush_on_pop : flush_on_hold;
+    // chosen here by a pop of this bank's own from the two that the flush
+    // queue forms from registers, so the path from a pick in another bank
+    // passes a few LUTs of this bank and nothing shared. A requesting flush
+    // queue is urgent and competes only with urgent lanes.
+    wire        flush_request_next;
+
+    flush_choice flush_choice (
+        .picks   (flush_picks),
+        .on_pop  (flush_on_pop),
+        .on_hold (flush_on_hold),
+        .choice  (flush_request_next)
+    );
+
     wire [6:0]  pick_alone = {1'b0, ~plain_turn_next & any_urgent ? urgent_first : occupied_first};
     wire [6:0]  pick_flush = plain_turn_next ? {occupied_rest[6], occupied_ahead}
                                              : {urgent_rest[6], urgent_ahead};

@@ -249,7 +249,9 @@ module eye_accumulator #(
     wire [5:0]   move;
     wire [35:0]  move_sets;
     wire [77:0]  move_ways;
-    wire         flush_room;
+    wire         room_on_hold;
+    wire         room_on_pop;
+    wire [7:0]   flush_picks;
     wire [5:0]   leave_valid;
     wire [95:0]  request_entries;
     wire [17:0]  leave_banks;
@@ -278,6 +280,7 @@ module eye_accumulator #(
             reg  restart;
             reg  clear;
             reg  update_side;
+            wire room;
 
             (* keep *)
             always @(posedge clk or posedge lane_rst)
@@ -295,6 +298,14 @@ module eye_accumulator #(
 
             assign lane_restart[cache_lane] = restart;
 
+            // Room of the flush queue, chosen by this lane's own pop
+            flush_choice room_choice (
+                .picks   (flush_picks),
+                .on_pop  (room_on_pop),
+                .on_hold (room_on_hold),
+                .choice  (room)
+            );
+
             lane_cache lane_cache (
                 .clk          (clk),
                 .rst          (lane_rst),
@@ -310,7 +321,7 @@ module eye_accumulator #(
                 .side         (update_side),
                 .visit        (visit[cache_lane]),
                 .hold         (hold[cache_lane]),
-                .room         (flush_room),
+                .room         (room),
                 .advance      (advance[cache_lane]),
                 .move         (move[cache_lane]),
                 .move_set     (move_sets[6*cache_lane +: 6]),
@@ -374,8 +385,6 @@ module eye_accumulator #(
     // ========================================================================
     // Flush queue
     // ========================================================================
-    wire [7:0]   flush_picks;
-    wire         flush_pop = |flush_picks;
     wire [7:0]   flush_on_hold;
     wire [7:0]   flush_on_pop;
     wire [15:0]  flush_head;
@@ -387,8 +396,9 @@ module eye_accumulator #(
         .push_entry      (flush_entry),
         .push_bank       (flush_bank),
         .push_banks      (flush_banks),
-        .pop             (flush_pop),
-        .room            (flush_room),
+        .picks           (flush_picks),
+        .room_on_hold    (room_on_hold),
+        .room_on_pop     (room_on_pop),
         .head            (flush_head),
         .request_on_hold (flush_on_hold),
         .request_on_pop  (flush_on_pop)
@@ -448,7 +458,7 @@ module eye_accumulator #(
                 .request             (request[6*bank +: 6]),
                 .request_entries     (request_entries),
                 .lost                (bank_lost[6*bank +: 6]),
-                .flush_pop           (flush_pop),
+                .flush_picks         (flush_picks),
                 .flush_on_hold       (flush_on_hold[bank]),
                 .flush_on_pop        (flush_on_pop[bank]),
                 .flush_head          (flush_head),

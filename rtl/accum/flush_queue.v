@@ -8,8 +8,9 @@ module flush_queue (
     input  wire [15:0] push_entry,
     input  wire [2:0]  push_bank,
     input  wire [7:0]  push_banks,
-    input  wire        pop,
-    output wire        room,
+    input  wire [7:0]  picks,
+    output wire        room_on_hold,
+    output wire        room_on_pop,
     output reg  [15:0] head,
     output wire [7:0]  request_on_hold,
     output wire [7:0]  request_on_pop
@@ -18,9 +19,10 @@ module flush_queue (
     // The oldest entry sits in the head register and the RAM holds the
     // entries behind it. The banks of the head and of the entry behind it
     // are held one-hot in registers, so the request of every bank for the
-    // next cycle is formed from registers, push and the pop alone. The bank
-    // itself selects with the pop, so the pop of one bank reaches the pick
-    // of another without passing through this unit.
+    // next cycle is formed from registers and push alone, for both values of
+    // the pop. Each bank and lane cache selects with a pop of its own, so a
+    // pick reaches no other receiver through this unit.
+    wire        pop = |picks;
     reg  [4:0]  fill;
     reg         any;
     reg         several;
@@ -65,12 +67,10 @@ module flush_queue (
     wire       three_or_more = fill > 5'd2;
 
     // Room is judged on the fill after this cycle, which is the fill at the
-    // start of the cycle that the sweep decides. It is formed from fill flags
-    // so that the pop, an OR over the banks, comes in last.
-    wire room_always = ~full & ~(almost & push);
-    wire room_on_pop = (full & ~push) | almost;
-
-    assign room = room_always | (room_on_pop & pop);
+    // start of the cycle that the sweep decides. It is given for both values
+    // of the pop, formed from fill flags, and the lane cache selects.
+    assign room_on_hold = ~full & ~(almost & push);
+    assign room_on_pop  = room_on_hold | (full & ~push) | almost;
 
     // Requests of the next cycle for both values of the pop
     assign request_on_hold = head_banks | ({8{push & ~any}} & push_banks);
