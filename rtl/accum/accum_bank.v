@@ -117,9 +117,9 @@ module accum_bank (
 
     // The flush request arrives late through the picks of all eight banks,
     // so both picks are formed and it selects at the end. The request is
-    // chosen here by a pop of this bank's own from the two that the flush
+    // chosen here, by a pop formed in this bank, from the two that the flush
     // queue forms from registers, so the path from a pick in another bank
-    // passes a few LUTs of this bank and nothing shared. A requesting flush
+    // passes a few LUTs of this bank and no shared net. A requesting flush
     // queue is urgent and competes only with urgent lanes.
     wire        flush_request_next;
 

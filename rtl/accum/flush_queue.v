@@ -20,8 +20,8 @@ module flush_queue (
     // entries behind it. The banks of the head and of the entry behind it
     // are held one-hot in registers, so the request of every bank for the
     // next cycle is formed from registers and push alone, for both values of
-    // the pop. Each bank and lane cache selects with a pop of its own, so a
-    // pick reaches no other receiver through this unit.
+    // the pop. Every bank and lane cache forms the pop itself and selects,
+    // so a pick reaches no other receiver through this unit.
     wire        pop = |picks;
     reg  [4:0]  fill;
     reg         any;
