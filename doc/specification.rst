@@ -525,6 +525,9 @@ cycles lost 7). Serving queues of 8 or more first keeps every lane queue at 10
 entries or fewer in the same model (1.2 x 10^10 cycles). The plain turn bounds
 the wait of a queue that never becomes urgent, and the flush queue, always
 urgent, is served within seven of the cycles that are not plain turns.
+Every bank and lane cache forms the pop of the flush queue from the eight
+picks itself, so a pick reaches another bank or a lane cache through logic of
+that receiver only.
 
 *Read-modify-write.* A served update reads its word, adds its count and
 writes the word back. The pipeline never stalls. An update of the same word
