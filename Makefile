@@ -46,7 +46,7 @@ ci-checks:
 	$(MAKE) --no-print-directory -j4 --output-sync=target unit top-sim xcheck mutants
 
 ci-implementation:
-	$(MAKE) --no-print-directory -j1 synth pack
+	$(MAKE) --no-print-directory -j1 synth pack io-check
 
 lint:
 	verilator --lint-only -Wall --top-module analyzer_top $(SIM_MODELS) $(RTL)
@@ -77,6 +77,12 @@ $(BUILD)/synth/analyzer_top.json: $(BUILD)/stamps/rtl.sha
 	printf 'read_verilog -DSYNTHESIS %s\n' $(RTL) > $(BUILD)/synth/read_rtl.ys
 	yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
 	grep -E "LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_DPR16X4|TRELLIS_IO|EHXPLLL|CCU2C" $(BUILD)/synth/utilization.txt | tail -n 12
+
+# The SDRAM and bridge pins of a small pinned harness, routed and checked
+# against the external budgets in about 20 seconds
+.PHONY: io-check
+io-check:
+	flow/io/run.sh 8 1
 
 .PHONY: netlist-smoke
 netlist-smoke: synth
