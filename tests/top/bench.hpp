@@ -21,6 +21,7 @@
 #include "verilated.h"
 
 #include "bridge.hpp"
+#include "drain_meter.hpp"
 #include "pins.hpp"
 #include "sdram_pins.hpp"
 #include "tomar/channel_model.hpp"
@@ -68,6 +69,7 @@ struct RunSetting {
     double   fail_spread     = 0.75;    // gaps uniform within this share of the mean
     int      segment_batch   = 16;      // segments asked for by one read
     int      segments_least  = 0;       // segments that must be read back whole
+    bool     drain_report    = false;   // print the read-back pacing at each quiet point
     bool     retrain         = true;    // retrain once the settings are written
     std::vector<std::string> resets;
 };
@@ -279,7 +281,15 @@ public:
             return uint64_t(low + random_.uniform() * 2.0 * (mean - low));
         };
 
-        chip.on_word = [this](uint16_t word) { parser.word(word); };
+        chip.on_word = [this](uint16_t word) {
+            parser.word(word);
+            if (meter.on)
+                meter.word(word);
+        };
+        if (setting.drain_report) {
+            meter.on = true;
+            board.on_command = [this](uint64_t t, const sdram::Pins& pins) { meter.command(t, pins); };
+        }
         parser.on_packet = [this](const Packet& packet) { packets.push_back(packet); };
         parser.on_error  = [this] {
             for (const auto& line : chip.recent)
@@ -317,6 +327,7 @@ public:
     BridgeChip   chip;
     PacketParser parser;
     SdramBoard   board;
+    DrainMeter   meter;
     std::deque<Packet> packets;
     std::array<ChannelCheck, 4> check;
 
@@ -480,10 +491,14 @@ private:
             usb_.toggle();
             const bool level = usb_.level();
             if ((!usb_stopped_ || !level) && bool(top->usb_clk) != level) {
-                if (level)
+                if (level) {
+                    if (meter.on)
+                        meter.edge(chip.txe_n);
                     chip.edge(top->usb_rd_n, top->usb_oe_n, top->usb_wr_n, top->usb_data__out,
                               top->usb_data__en == 0xFFFF, top->usb_data__en != 0, top->usb_be__out);
-                else
+                    if (meter.on)
+                        meter.taken(chip.words_down, now_ps);
+                } else
                     chip.update();
                 top->usb_clk   = level;
                 top->usb_rxf_n = chip.rxf_n;
@@ -576,6 +591,7 @@ private:
         }
         if (usb && !usb_level_) {
             parser.reset();
+            meter.bridge_reset();
             if (on_usb_reset)
                 on_usb_reset();
         }

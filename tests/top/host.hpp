@@ -249,6 +249,8 @@ public:
     {
         send_raw({uint16_t(0x5000 | next_tag()), uint16_t(count)});
         outstanding_ = count;
+        if (bench_.meter.on)
+            bench_.meter.request(bench_.chip.words_down + bench_.chip.downstream.size());
     }
 
     bool read_outstanding() const { return outstanding_ > 0; }

@@ -51,6 +51,7 @@ public:
     uint64_t contention    = 0;     // FPGA drives DQ while the part does
     uint64_t split_enables = 0;     // DQ enables neither all set nor all clear
     uint64_t captures      = 0;     // read words put on the pins
+    std::function<void(uint64_t, const sdram::Pins&)> on_command;
 
     sdram::Model&       model() { return model_; }
     const sdram::Model& model() const { return model_; }
@@ -141,6 +142,8 @@ private:
         const uint64_t period  = last_edge_ > 0 ? t - last_edge_ : 10000;
         last_edge_ = t;
         model_.clock(t, pins);
+        if (on_command)
+            on_command(t, pins);
 
         // A read word launched at this edge is valid at the FPGA pins from
         // the read delay to the earliest next edge plus the hold. The pins

@@ -106,6 +106,7 @@ bool load_case(const std::string& file, RunSetting& setting)
         else if (key == "segment_batch")   setting.segment_batch = int(value);
         else if (key == "segments_least")  setting.segments_least = int(value);
         else if (key == "retrain")         setting.retrain = value != 0;
+        else if (key == "drain_report")    setting.drain_report = value != 0;
         else return bad();
     }
 
@@ -307,9 +308,13 @@ private:
     // Failures stop, the store empties and every slot must be free again
     void quiet(const std::string& label)
     {
+        if (bench_.meter.on)
+            bench_.meter.report("before " + label, bench_.now_ps, bench_.segments_waiting());
         bench_.failures(false);
         host_.reading = true;
         const bool empty = host_.run_until([&] { return bench_.segments_waiting() == 0; }, 600 * kUs);
+        if (bench_.meter.on)
+            bench_.meter.report(label, bench_.now_ps, bench_.segments_waiting());
         host_.run_until([&] { return !host_.read_outstanding(); }, 100 * kUs);
         host_.run_for(5 * kUs);
         const uint8_t free = bench_.slots_free();
