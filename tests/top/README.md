@@ -111,6 +111,11 @@ read fails the reads across the ready return. These reads start 2 us after
 the channel release, and `release_shift` delays them by that many `usb_clk`
 cycles to move the first granted read against the rise of the ready bit.
 
+With `drain_report` set, the run prints the read-back pacing at each point
+where failures stop and the store must empty: the bridge edges per segment
+packet, the gaps inside a read, the time from a read request to its first
+packet, the descriptor reads dropped and repeated, and the segments waiting.
+
 3 Running
 ---------
 
@@ -133,6 +138,7 @@ The case files are listed below.
 | `short-resets`      | channel 2 retrain, ADC 1 and ADC 3 clock losses, a `usb_clk` stop           |
 | `short-domains`     | ADC 0 clock loss, PLL S unlock, board reset                                |
 | `short-proc`        | ADC 0 clock loss with the channel request code at 2                        |
+| `drain`             | one snapshot round under failures, then the read-back with `drain_report` (run by name, not in CI) |
 | `long`              | three rounds of 700,000 cycles (10 ms) with failures at 50,000 a second, at least 1,000 segments |
 | `long-resets`       | as `short-resets`, then a snapshot round                                   |
 | `long-domains`      | as `short-domains`, then a snapshot round                                  |
