@@ -91,7 +91,7 @@ machine, so each took 40 to 60 minutes.
 | grade 8, seed 3 | 87.0 | 128.2 | 149.0 | 205.3 | 129.0 | 94.2 | all met |
 | grade 8, seed 4 | 77.5 | 126.1 | 146.0 | 246.7 | 139.2 | 133.5 | all met |
 | grade 7, seed 1 | 70.4 | 107.1 | 121.1 | 206.4 | 120.2 | 101.1 | all met |
-| grade 7, seed 2 | | | | | | | G7S2 |
+| grade 7, seed 2 | | | | | | | not routed: overused wires fell to 21 by router2 iteration 174, then rose to 6,886 at iteration 326, stopped |
 | grade 7, seed 3 | 70.8 | 102.4 | 101.2 | 164.7 | 125.8 | 107.8 | all met |
 
 Grade 8 meets every clock on three seeds of four and grade 7 on two of three,
