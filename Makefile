@@ -6,7 +6,8 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 
 BUILD        := build
-SEED         ?= 2
+# Committed seeds: 2 on grade 8, 4 on grade 7
+SEED         ?= $(if $(filter 7,$(SPEED)),4,2)
 SPEED        ?= 8
 SEEDS        ?= 1 2 3 4
 
