@@ -2152,8 +2152,14 @@ interval.
 --------------------
 
 The budgets use the figures below. Figures from a data sheet are cited. The
-FPGA I/O delays are estimates, marked as such, and the routed I/O delays
-replace them when a release is checked. Times are in ns unless stated.
+FPGA I/O delays are estimates, marked as such. The routed design is checked
+against them by ``scripts/flow/io_timing.py`` after every full-size run, but
+nextpnr-ecp5 0.11 has no delay for the I/O buffers, the I/O-register clock to
+output, the input delay, the PLL or the global network, so it models 0.25 ns
+of the output register to pin with a PLL clock and bounds only the fabric
+part of each path (run record "Routed I/O Delays of the SDRAM and Bridge
+Pins"). The four FPGA figures therefore stay assumed estimates. Times are in
+ns unless stated.
 
 .. list-table:: Assumed figures for the external budgets
    :header-rows: 1
@@ -2292,8 +2298,11 @@ the window to 4.5 ns.
 
 A READ command on the pins from edge ``X`` returns data that are captured at
 ``X + 40.625`` ns and are in ``sdram_clk`` at ``X + 50`` ns. The figures of
-the pins and the I/O cells are the assumed ones of section 10.1. The routed
-I/O delays of the device have not been extracted.
+the pins and the I/O cells are the assumed ones of section 10.1. In the
+routed design every SDRAM pin register is in its I/O cell on the PLL S output
+named above, and the figures that nextpnr-ecp5 models lie inside the assumed
+ranges and leave the slacks unchanged (run record "Routed I/O Delays of the
+SDRAM and Bridge Pins").
 
 10.4 Bridge
 -----------
