@@ -131,8 +131,30 @@ In a separate test design, a DELAYG with `DEL_MODE` `SCLK_ZEROHOLD` in front
 of an IFS1P3DX was packed by nextpnr 0.11 into the I/O cell with
 `DELAY.DEL_VALUE` 0 and no mode bit in the configuration, so the zero-hold
 mode may not be available with this tool. That was not pursued further. The
-bridge registers and the input delay are left to a change of the bridge
-RTL, and the hold budget of section 10.4 stays unconfirmed until then.
+bridge registers and the input delay were left to a change of the bridge
+RTL.
+
+That change (commits 4487ab9 to 411ae73) placed every bridge pin register in
+its I/O cell, gave every DATA and BE pin its own tristate register, and put a
+DELAYG of 120 taps in front of every bridge input (specification 10.4). In
+the full-size runs of commit 6bee0db (`pipelined-runs.md` section 4) the check
+passes on every run that met its clocks. The bridge part of grade 8 seed 2
+reads as follows.
+
+```
+group          pins register      clock source     clock min max  path min max modelled     assumed  result
+data out         18 I/O cell      usb_clk             0.25  0.25    0.10  0.10     0.35  5.00  7.50  within
+output enable    18 I/O cell      usb_clk             0.25  0.25    0.05  0.05     0.30  5.00  7.50  within
+strobes           3 I/O cell      usb_clk             0.25  0.25    0.10  0.10     0.35  5.00  7.50  within
+data in          18 I/O cell      usb_clk             0.25  0.25    0.15  0.15        -  2.00  0.00  assumed kept
+               input delay 120 taps (DELAY.DEL_VALUE)
+flags             2 I/O cell      usb_clk             0.25  0.25    0.15  0.15        -  2.00  0.00  assumed kept
+io_timing: every pin traced, every figure within its assumed range, every slack met
+```
+
+The input setup and hold at the pin stay the assumed 2.0 and 0.0 ns, because
+the database models neither the input delay setting nor the insertion delay
+it cancels.
 
 5 Check seen to fail
 --------------------
