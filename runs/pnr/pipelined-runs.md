@@ -122,6 +122,55 @@ grade 7 seeds 1 to 3. Grade 7 seeds 1 and 2 routed with proc_clk at 60.1 and
 the other two were still routing with 43 and 1,275 overused wires when they
 were stopped. The variant was not kept.
 
-The placement of grade 8 seed 3 is shown in `g8-s3-pipelined-placement.png`
+
+4 Third round
+-------------
+
+Commit 6bee0db added the last packet-engine stages (decisions from registered
+flags), the register bus fix for the first read after a processing reset, and
+a flush-queue pop formed by every bank and lane cache from the eight picks
+itself, so no pick passes through a shared module. The design took 59,812
+logic cells (72 %), 29,217 flip-flops, 171 DP16KD (82 %), 32 MULT18X18D and
+128 I/O. Eight runs shared the machine; seed 2 of grade 8 took 27 minutes.
+
+| Run | proc_clk | usb_clk | sdram_clk | sdram_clk_read | adc_sclk (lowest) | ctrl_clk | Result |
+|---|---|---|---|---|---|---|---|
+| grade 8, seed 1 | 84.9 | 127.6 | 141.8 | 193.7 | 125.2 | 118.8 | all met |
+| grade 8, seed 2 | 84.9 | 116.9 | 146.9 | 177.7 | 137.8 | 127.0 | all met, committed seed |
+| grade 8, seed 3 | 81.7 | 123.7 | 134.5 | 237.1 | 139.9 | 97.6 | all met |
+| grade 8, seed 4 | 83.9 | 125.0 | 148.3 | 259.1 | 137.6 | 124.7 | all met |
+| grade 7, seed 1 | | | | | | | not routed: overused wires fell to 482 by router2 iteration 42, then rose to 4,834 at iteration 69, stopped |
+| grade 7, seed 2 | **69.3** | 104.8 | 117.3 | 182.9 | 121.3 | 99.2 | proc_clk missed |
+| grade 7, seed 3 | 71.3 | 108.1 | 126.9 | 218.1 | 134.8 | 98.2 | all met |
+| grade 7, seed 4 | 77.4 | 109.7 | 140.5 | 215.8 | 119.7 | 92.9 | all met, committed seed |
+
+Grade 8 meets every clock on all four seeds, each clock at least 10 % above
+its target (proc_clk at least 81.7 MHz against 70, usb_clk 116.9 against 100,
+sdram_clk 134.5 against 100). Grade 7 meets every clock on seeds 3 and 4. No
+run reported a hold violation, no crossing exceeded its bound, and every
+routed run that finished without a miss passed the I/O delay check. Every
+bitstream of a run that met its clocks packed.
+
+On grade 7 the proc_clk margin of seed 3 is 1.9 % and usb_clk stays within
+10 % of its clock on every seed. The remaining paths:
+
+| Run | Clock | Path | Total (ns) |
+|---|---|---|---|
+| grade 7, seed 2 | proc_clk | the snapshot packer's pick register to channel 2's accumulator drain FIFO read, across the die | 14.42 |
+| grade 7, seed 3 | proc_clk | one lane cache's fetched tag to another lane cache's stay decision | 14.03 |
+| grade 7, seeds 2 to 4 | usb_clk | TXE_N input register in its I/O cell to the DATA output registers through the transmit queue address | 9.1 to 9.5 |
+
+```
+Info:   clk-to-q  0.50  0.50 Source usb_txe_n$tr_io$IOL.INFF
+Info:    routing  1.26  1.76 Net host.bridge.offset_next_..._Z[1] (105,0) -> (100,2)
+Info:      setup  0.10  9.12 Source usb_buffer[5].data.buffer$IOL.TXDATA0
+Info: 1.85 ns logic, 7.27 ns routing
+```
+
+The usb_clk path starts and ends in I/O cells on the top edge, so it is now a
+path between pin registers through the bridge's transmit queue, placed
+beside them by the host-link region.
+
+The placement of grade 8 seed 2 is shown in `g8-s2-pipelined-placement.png`
 (channel 0 red, 1 yellow, 2 green, 3 blue, capture purple, host link black,
 store and SDRAM controller grey).
