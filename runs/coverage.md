@@ -30,33 +30,33 @@ hold no points, and a file with procedural code but no points fails the run.
 
 ## 2 Results
 
-The latest run was made at commit 27a5b85 with every unit built: the three
-short top-level cases (`short`, `short-domains`, `short-resets`) and the five
-unit benches (accum, loop, fifo, channel, store). It took about 11 minutes on
-a loaded machine, most of it the three top-level cases run one after the
-other. The merged figures are listed below.
+The latest run was made on the RTL of commit 6bee0db (the checkout at commit
+355e477) with every unit built: the four short top-level cases (`short`,
+`short-domains`, `short-proc`, `short-resets`) and the five unit benches
+(accum, loop, fifo, channel, store). It took 22 minutes on a loaded machine,
+most of it the top-level cases run one after the other. The merged figures
+are listed below.
 
 | Directory      | Lines | Covered | Percent |
 |----------------|-------|---------|---------|
-| `rtl/accum`    |   509 |     509 | 100.0 % |
-| `rtl/capture`  |   275 |     266 |  96.7 % |
-| `rtl/channel`  |   426 |     410 |  96.2 % |
+| `rtl/accum`    |   581 |     581 | 100.0 % |
+| `rtl/capture`  |   338 |     329 |  97.3 % |
+| `rtl/channel`  |   460 |     444 |  96.5 % |
 | `rtl/clocking` |    94 |      89 |  94.7 % |
 | `rtl/common`   |     8 |       8 | 100.0 % |
-| `rtl/host`     | 1,000 |     923 |  92.3 % |
+| `rtl/host`     | 1,087 |   1,011 |  93.0 % |
 | `rtl/mask`     |   212 |     212 | 100.0 % |
-| `rtl/sdram`    |   381 |     374 |  98.2 % |
-| `rtl/top`      |     9 |       9 | 100.0 % |
-| Total          | 2,914 |   2,800 |  96.1 % |
+| `rtl/sdram`    |   445 |     438 |  98.4 % |
+| `rtl/top`      |    18 |      18 | 100.0 % |
+| Total          | 3,243 |   3,130 |  96.5 % |
 
 ```
-PASS line coverage 96.1 % meets the 90 % target
+PASS line coverage 96.5 % meets the 90 % target
 ```
 
-The earlier run at c3cd166, before the mask test, the store and the SDRAM
-controller were built, covered 1,767 of 1,891 lines (93.4 %). Commit 452f07a,
-which added pin registers to `rtl/sdram/sdram_io.v`, came after this run and
-was not measured.
+The run at commit 27a5b85 covered 2,800 of 2,914 lines (96.1 %), and the run
+at c3cd166, before the mask test, the store and the SDRAM controller were
+built, 1,767 of 1,891 lines (93.4 %).
 
 ## 3 Uncovered areas
 
@@ -64,14 +64,14 @@ The least covered files are listed below.
 
 | File                  | Lines | Percent |
 |-----------------------|-------|---------|
-| `segment_reader.v`    |   141 |  82.3 % |
+| `segment_reader.v`    |   146 |  83.6 % |
 | `reset_sequencer.v`   |    63 |  92.1 % |
 | `snapshot_packer.v`   |   175 |  92.6 % |
 | `proc_link.v`         |    54 |  92.6 % |
-| `usb_packets.v`       |   330 |  93.3 % |
 | `segment_writer.v`    |    77 |  93.5 % |
-| `channel.v`           |   124 |  93.5 % |
-| `register_master.v`   |   129 |  93.8 % |
+| `register_master.v`   |   132 |  93.9 % |
+| `channel.v`           |   141 |  94.3 % |
+| `usb_packets.v`       |   399 |  94.5 % |
 
 The segment reader's missed lines are the cut and offline paths of the
 segment FIFO (a store reset while a packet is half written, a second read
