@@ -25,8 +25,8 @@ it is covered when any point on it, in any instance and any bench, counted
 at least once. Continuous assignments and instances carry no points.
 The measured files are those of `rtl/` that synthesis reads, without
 `rtl/sim` and without the out-of-context wrapper `rtl/channel/ooc_loop.v`.
-Three purely structural files (`pll_proc.v`, `pll_sys.v`, `host_link.v`)
-hold no points, and a file with procedural code but no points fails the run.
+Four purely structural files (`pll_proc.v`, `pll_sys.v`, `host_link.v`,
+`select4.v`) hold no points, and a file with procedural code but no points fails the run.
 
 ## 2 Results
 
