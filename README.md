@@ -24,22 +24,25 @@ It lints the RTL (`verilator --lint-only -Wall`), checks the pin plan and the
 clock constraints against the Trellis database, builds and tests the model,
 runs the SDRAM model's self-test, and then runs side by side the unit
 testbenches, the short top-level testbench, the four-state check and the
-planted faults of `tests/cases/mutants.tsv`. Synthesis of the whole design and
-its pack for the device run beside the simulations. The whole run took 5 min
-22 s on a clean clone with an empty HOME (commit 34f448d).
+planted faults of `tests/cases/mutants.tsv`. Synthesis of the whole design,
+its pack for the device and the routed I/O check of a small harness with the
+real SDRAM and bridge pins (`flow/io/run.sh`, about 15 s) run beside the
+simulations. The whole run took 6 min 21 s on a clean clone with an empty HOME
+(commit a7744f5).
 
 Targets outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr SPEED=8 SEED=1` | full-size place and route, `--placer static`, no allow-fail option, bitstream, timing summary (hold and every clock crossing included) and placement picture in `build/pnr/` |
+| `make pnr SPEED=8` | full-size place and route of the committed seed (2 on grade 8, 4 on grade 7; `SEED=n` for another), `--placer static`, no allow-fail option, bitstream, timing summary (hold and every clock crossing included), routed I/O delays of the SDRAM and bridge pins against their budgets (`scripts/flow/io_timing.py`) and placement picture in `build/pnr/` |
 | `make pnr-seeds SPEED=8` | seeds 1 to 4 side by side and one summary |
 | `make ooc` | out-of-context timing of the loop, the accumulator, the mask test, the host link, the segment memory and the capture on both grades |
+| `make netlist-smoke` | the synthesized netlist beside the RTL in one Verilator process, every output pin compared at every evaluation, with bring-up, register, snapshot, mask, FAIL and segment checks through the bridge (about 10 minutes); `tests/netlist/run.sh --self-test` plants a tied SDRAM CAS_N register in a copy of the netlist and must fail |
 | `make figures` | regenerates the model figures in `runs/model/` (the noise record takes about half an hour on 12 threads) |
 | `make coverage` | line coverage of the RTL by the testbenches |
-| `tests/top/run.sh long` | the long top-level runs, among them 50,000 failing segments a second for 32.5 ms (about 24 minutes) |
+| `tests/top/run.sh long` | the long top-level runs, among them 50,000 failing segments a second for 32.5 ms (about 47 minutes) |
 | `model/tests/mutants.sh` | planted faults in copies of the model, each caught by its unit test |
-| `make release` | CI, four seeds, out-of-context runs, figures and coverage |
+| `make release` | CI, four seeds, out-of-context runs, figures, coverage and the netlist smoke test |
 
 `build/` holds every output. A stage is redone when the content of its inputs
 changes, not their dates (`scripts/flow/stamp.sh`).
@@ -71,93 +74,119 @@ from Debian's packages.
 
 ## Status
 
-The RTL has not changed since commit 452f07a, from which the full-size runs
-were made. The other figures come from the runs named in each row, at the
-commits given there, and each row names the record that holds the figure.
+The full-size and out-of-context runs were made on the RTL of commit 6bee0db,
+which later commits leave unchanged. The other figures come from the runs
+named in each row, at the commits given there, and each row names the record
+that holds the figure.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
 | Lint, pin plan, clock constraints | clean | `make ci` |
-| CI on a clean clone with an empty HOME | passes in 5 min 22 s (commit 34f448d) | `.ci/run` |
+| CI on a clean clone with an empty HOME | passes in 6 min 21 s (commit a7744f5) | `.ci/run` |
 | Model unit tests | 50 of 50; 62 planted faults in copies of the model all caught | `model/tests`, `model/tests/mutants.sh` |
 | SDRAM model self-test | 25 of 25 cases, 23 bad sequences each caught | `tests/models/run.sh` |
 | Unit testbenches | accum 69, loop 18, fifo 7, channel 10 and store 17 sections pass, no listed miss; every planted error caught | `tests/unit/run.sh all` |
-| Top-level testbench, short | three cases, 417 checks pass (theta and mu every cycle, every snapshot bin, region counts, FAIL pins, every segment's samples and descriptor, each reset alone with accesses in reset and after release) in about 3.5 minutes | `tests/top/run.sh short` |
-| Segment rate, long runs | 50,000 failing segments a second across four channels with snapshots every 10 ms: 32.5 ms simulated, 1,522 segments read back exact, none missed, 60 region-count reads equal to the model; the three long cases pass 508 checks in 24 minutes (commit af54d2a) | `tests/top/run.sh long` |
+| Top-level testbench, short | four cases, 530 checks pass (theta and mu every cycle, every snapshot bin, region counts, FAIL pins, every segment's samples and descriptor, each reset alone with accesses in reset and after release, the first channel read after a processing reset) | `tests/top/run.sh short` |
+| Segment rate, long runs | 50,000 failing segments a second across four channels with snapshots every 10 ms: 32.5 ms simulated, 1,519 segments read back exact, none missed, 60 region-count reads equal to the model; the three long cases pass 508 checks in 47 minutes (RTL of 6bee0db, checkout 4381f2f) | `tests/top/run.sh long` |
 | Four-state run after reset | no unknown control output, SDRAM command and DQ enables, FAIL pins and store ports included | `tests/xcheck` |
+| Smoke test on the synthesized netlist | 22 checks pass on the RTL of 6bee0db: every output pin of the netlist equals the RTL's at each of 2,897,287 evaluations over 305 us, with bring-up, registers, a snapshot trailer, a mask load, a FAIL pulse and a segment read back through the SDRAM (11 min); the self-test's tied CAS_N register in a copy of the netlist is caught (commit 58d20e0) | `make netlist-smoke` |
 | Zero lost updates over the envelope | 0 of 121 worst shapes and 0 of 7,728 sweep runs at 10^6 cycles; 6 x 10^9 cycles of full-scale noise without loss, largest lane-queue fill 9 (commit 3d0f908) | `runs/model/accumulator.md`, `sweep.md`, `noise.md` |
 | Loop latency | exactly 8 cycles from the gearbox output register, asserted | `tests/unit/loop` |
 | Lock at +-500 ppm, jitter transfer | 58 to 176 us; within 1 dB of the delayed type-2 analysis | `runs/model/lock.md`, `transfer.md` |
-| Out-of-context timing, every unit | every unit meets its target (a third above its clock) on both grades; accumulator 117.9 / 106.1 MHz against 93 with 9,536 logic cells a channel, host link usb_clk 152.5 / 134.7 MHz against 133 (commit 5ab0143) | `runs/ooc/summary.md` |
-| Line coverage of the RTL | 96.1 % of 2,914 lines against the 90 % release target (commit 27a5b85) | `runs/coverage.md` |
-| Full-size place and route, grade 8 | every clock met on the committed seed 2 and the bitstream packed: proc_clk 81.8 MHz against 70, usb_clk 104.8 against 100, sdram_clk 100.6 against 100, sdram_clk_read 262.7, adc_sclk 122.3 to 140.0 against 105, ctrl_clk 119.9 against 50; 58,697 logic cells (70 %), 171 DP16KD, 32 MULT18, 128 I/O | `runs/pnr/lane-cache-runs.md` |
-| Hold and clock crossings | nextpnr reports no hold violation in any routed run, and the worst routed path of every crossing is below the shorter period of its clocks | `runs/pnr/lane-cache-runs.md` |
-| Pack for LFE5U-85F CABGA554 | packs in CI, and the routed seed 2 packs a bitstream (commit 452f07a) | `make pack`, `make pnr` |
+| Out-of-context timing, every unit | every unit meets its target (a third above its clock) on both grades; accumulator 119.6 / 100.2 MHz against 93 with 9,681 logic cells a channel, host link usb_clk 171.9 / 153.8 MHz against 133, segment memory sdram_clk 207.8 / 195.6 | `runs/ooc/summary.md` |
+| Line coverage of the RTL | 96.5 % of 3,243 lines against the 90 % release target (RTL of 6bee0db) | `runs/coverage.md` |
+| Full-size place and route, grade 8 | every clock met on all four seeds, each at least 10 % above its target; committed seed 2: proc_clk 84.9 MHz against 70, usb_clk 116.9 against 100, sdram_clk 146.9 and sdram_clk_read 177.7 against 100, adc_sclk 137.8 to 168.7 against 105, ctrl_clk 127.0 against 50; 59,812 logic cells (72 %), 171 DP16KD (82 %), 32 MULT18, 128 I/O | `runs/pnr/pipelined-runs.md` |
+| Full-size place and route, grade 7 | every clock met on the committed seed 4 (proc_clk 77.4, usb_clk 109.7, sdram_clk 140.5, sdram_clk_read 215.8, adc_sclk 119.7 to 151.7, ctrl_clk 92.9 MHz) and on seed 3 (proc_clk 71.3) | `runs/pnr/pipelined-runs.md` |
+| Hold and clock crossings | nextpnr reports no hold violation in any routed run, and the worst routed path of every crossing is below the shorter period of its clocks | `runs/pnr/pipelined-runs.md` |
+| Routed I/O delays | every SDRAM and bridge pin register in its I/O cell on the clock of its budget, every bridge input behind its 120-tap delay, every modelled figure inside its assumed range and every slack of the external budgets met, in every routed run that met its clocks and in CI's harness | `runs/pnr/io-timing.md`, `make io-check` |
+| Pack for LFE5U-85F CABGA554 | packs in CI, and every routed run that met its clocks packed a bitstream | `make pack`, `make pnr` |
 
 ### Known issues
 
 Missed targets, failing checks and parts not built stand in one list.
 
-1. **Grade 7 is not closed.** In the runs of commit 452f07a grade 7 missed
-   proc_clk (63.7 and 68.0 MHz against 70), usb_clk (88.5 and 89.2 against
-   100), sdram_clk (96.6 and 95.7 against 100) and, on one seed, adc_sclk[2]
-   (95.1 against 105). Every unit meets its grade-7 target alone, and the
-   misses are routing between units, fan-out of the swap compare and of the
-   channel resets, the register write strobe into a channel's mask table and
-   the store's block RAM read path (`runs/pnr/lane-cache-runs.md`).
-2. **Grade 8 closes on one seed of four.** Seed 2 meets every clock; seed 1
-   misses proc_clk by 0.5 MHz (69.47), seed 4 misses sdram_clk (97.80), and
-   seed 3 did not finish routing (2,516 overused wires at router2 iteration 107, rising, stopped). The requirement asks for the committed seed and at least one
-   other. sdram_clk has 0.6 % of margin and usb_clk 4.8 % on seed 2, so both
-   are within 10 % of their clock and not yet pipelined further.
-3. **Accumulator area.** One channel's accumulator takes 9,536 logic cells
+1. **Grade 7 margins.** Grade 7 meets every clock on seeds 3 and 4 of four.
+   Seed 2 misses proc_clk at 69.3 MHz (the snapshot packer's pick register
+   to channel 2's drain FIFO across the die) and seed 1 did not finish routing (overused wires rose again after router2 iteration 42). proc_clk
+   on seed 3 has 1.9 % of margin, and usb_clk is within 10 % of its clock on
+   every grade 7 seed (104.8 to 109.7 MHz), limited by the path from the
+   TXE_N input register to the DATA output registers through the bridge's
+   transmit queue. The remaining proc_clk paths run between lane caches and
+   from the host link into a channel (`runs/pnr/pipelined-runs.md` section 4).
+2. **End-of-traffic limit of the long run.** The long case allows 600 us
+   for the store to empty after failures stop. The limit is not derived and
+   has almost no margin with the test's bridge stalls. At commit 1ec98e7, 42
+   segments were waiting instead of 40, because earlier changes moved the
+   bring-up against the planted failures, and the store emptied in 608 us, so
+   the check failed; on the RTL of 6bee0db it passes. The bridge's segment
+   pacing was measured unchanged (about 1,390 edges a packet, about 149 MB/s
+   inside a read, with the `drain_report` option and the `drain` case of
+   `tests/top`). The specification's figures give about 634 us for the
+   largest backlog of a snapshot round, so the limit should be derived from
+   them.
+3. **Accumulator area.** One channel's accumulator takes 9,681 logic cells
    against the requirement's estimate of 3,000 (design review A1); the lane
    caches and the 48 lane queues are LUT RAM, three slices each. The whole
-   design takes 70 % of the logic cells and 82 % of the block RAM.
-4. **Routing congestion.** Several full-size runs did not finish routing:
-   at commit c185052 three of four still had 4,000 to 12,000 overused wires
-   after 50 to 100 router2 iterations. The run records list them.
+   design takes 72 % of the logic cells and 82 % of the block RAM.
+4. **Routing congestion.** A full-size run on some seeds does not finish
+   routing: grade 8 seed 4 at commit 70237c5, grade 7 seed 2 at commit
+   0a95514 and grade 7 seed 1 at commit 6bee0db, whose overused wires first
+   fell and then rose again, were stopped. The run records list them.
 5. **Resume after a loss of ADC 0.** With the PLL lock time assumed from the
    data sheet (15 ms), the resume after ADC 0's clock returns takes about
    15.2 ms against the requirement's 10 ms (specification 4.6). ADCs 1 to 3
-   resume in about 0.16 ms. A reference switched to ADC 1 through a DCSC
+   resume in about 0.19 ms. A reference switched to ADC 1 through a DCSC
    places, routes and packs in small test designs, but the switch can only
    follow the detected loss, and PLL P's recovery from that gap and phase
    step is bounded only by the same 15 ms lock time, so it is not built.
    nextpnr-ecp5 0.11 routes a DCSC output to a PLL only when that output also
-   clocks fabric logic. The top-level run measured 154 us with a simulation
-   model of the PLL that locks after 32 reference cycles.
-6. **Hold is checked without clock skew.** nextpnr-ecp5 0.11 reports hold
-   violations (none in any run), but its ECP5 database gives the global
-   clock networks no delay, so skew between clock sinks is not part of the
-   check.
-7. **Release checks not run:** the smoke test on the synthesized netlist, and
-   the routed I/O delays of the SDRAM and bridge pins against their budgets
-   (specification 10), which rest on assumed figures.
-8. **SDRAM address pins and reset.** The address pin registers on the bottom
-   edge take the SDRAM reset directly, which limits sdram_clk on grade 7 to
-   about 100 to 109 MHz in a harness with the real pins. Their reset could go,
-   because CKE is low in reset, but the interface's reset-state table and the
-   testbench require A and BA low.
-9. **Bridge TXE_N.** The bridge needs TXE_N high for at least two edges once
+   clocks fabric logic. The top-level run measured 175 us from ADC 0's return
+   to the last channel's release with a simulation model of the PLL that
+   locks after 32 reference cycles.
+6. **Clock networks and I/O buffers not modelled.** nextpnr-ecp5 0.11
+   reports hold violations (none in any run), but its ECP5 database gives the
+   global clock networks no delay, so skew between clock sinks is not part of
+   the check. The database also has no delay for the I/O buffers, the
+   I/O-register clock to output, the input delay setting or the PLL, so the
+   routed I/O check confirms where each register sits and bounds the fabric
+   part of each path, while the FPGA figures of the external budgets stay
+   assumed (`runs/pnr/io-timing.md`).
+7. **Bridge input delay.** The zero-hold mode of the input delay cannot be
+   set with the open flow (the device database holds only the 7-bit tap
+   value), so every bridge input has a fixed 120-tap delay, chosen from an
+   assumed `usb_clk` insertion delay of 2.5 to 3.5 ns (specification 10.4).
+8. **Bridge TXE_N.** The bridge needs TXE_N high for at least two edges once
    it rises (assumed FT600 behaviour); a one-edge pulse loses a word.
-10. **Assumed figures not confirmed** against the data sheets: PLL lock time
-    and input jitter, DELAYF tap of 25 ps, IDDRX2F output order, FT600
-    timing, the SDRAM part and its power-up sequence.
-11. **Lane training** cannot tell a lane with swapped polarity from a lane one
+9. **Assumed figures not confirmed** against the data sheets: PLL lock time
+   and input jitter, DELAYF and DELAYG tap of 25 ps, IDDRX2F output order,
+   FT600 timing, the usb_clk insertion delay, the SDRAM part and its power-up
+   sequence.
+10. **Lane training** cannot tell a lane with swapped polarity from a lane one
     sample late with the ADC's 0xA5/0x5A pattern.
-12. **Testbench gaps:** one set of lane skews for all ADCs; an SDRAM reset
+11. **Testbench gaps:** one set of lane skews for all ADCs; an SDRAM reset
     alone cannot be produced at the top level (the sequencer asserts it only
     with the control reset), so it is covered by the store's unit testbench
     only; the copy deadline cannot be reached through the ports, so the
     channel never gives up a claimed slot and that path has no test; the
     lockstep harnesses that compared the accumulator RTL with the model cycle
     by cycle and the host link's own testbench were run outside the
-    repository.
-13. **Store hand-over windows.** A channel must hold its descriptor for four
+    repository. The netlist smoke test runs 334 us with one channel locked,
+    no snapshot chunk and only the power-up reset.
+12. **Store hand-over windows.** A channel must hold its descriptor for four
     cycles after `seg_done`, and a segment closed within four cycles of a
     `proc_rst` is lost (specification 6.6, 6.7).
-14. **Mask first-hit extension not started.** Recording each region's
+13. **A store slot left after a board reset in one probe.** A variant of the
+    `short-domains` case that read channel 0 a few more times before the
+    processing reset (forcing the request code, not committed) failed "after
+    reset board: store empty and every slot free" with one segment not read
+    back and slot 0 not free, on the RTL before and after the register bus
+    fix. The committed cases pass; the cause is not yet known.
+14. **Processing reset fan-out.** `proc_rst` drives about 830 flip-flops in
+    the four channels, the host link and the store from one register. It is
+    on no critical path of the recorded runs. The store's own channel-reset
+    synchronizers are merged by synthesis with the channel synchronizers,
+    which they equal, so those roots drive one more load each.
+15. **Mask first-hit extension not started.** Recording each region's
     first-hit phase and voltage, the requirement's next step, is not built.
