@@ -109,7 +109,8 @@ Missed targets, failing checks and parts not built stand in one list.
 
 1. **Grade 7 margins.** Grade 7 meets every clock on seeds 3 and 4 of four.
    Seed 2 misses proc_clk at 69.3 MHz (the snapshot packer's pick register
-   to channel 2's drain FIFO across the die) and seed 1 did not finish routing (overused wires rose again after router2 iteration 42). proc_clk
+   to channel 2's drain FIFO across the die), and seed 1 did not finish
+   routing (overused wires rose again after router2 iteration 42). proc_clk
    on seed 3 has 1.9 % of margin, and usb_clk is within 10 % of its clock on
    every grade 7 seed (104.8 to 109.7 MHz), limited by the path from the
    TXE_N input register to the DATA output registers through the bridge's
