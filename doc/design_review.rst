@@ -183,7 +183,11 @@ The findings of the first review are listed below.
        error ``phase`` moves the capture to the ``sdram_clk_out`` phase and
        every read word is wrong (exists). tests/top: the SDRAM model on the
        pins with the read delay of the I/O budget, no timing violation
-       (exists). I/O budget with routed figures (planned).
+       (exists). Routed I/O check of every full-size run and of CI's pinned
+       harness (``scripts/flow/io_timing.py``, ``make io-check``): the read
+       registers sit in the DQ I/O cells on ``sdram_clk_read`` and the
+       recomputed slacks hold (exists; the database has no PLL, clock
+       network or I/O buffer delays, so the FPGA figures stay assumed).
    * - R12
      - A channel needs 29 multipliers. DSP rows R10, R34 and R58 hold 28 each
        on the left and 24 on the right, so the lower quarters are 1 and 5
