@@ -209,7 +209,7 @@ The findings of the first review are listed below.
        (specification 4.6).
      - tests/top: ADC 2 resumes without host action within 10 ms of its
        clock returning, and after ADC 0's clock returns the last channel is
-       released 154 us later with the simulation model of the PLL, which
+       released 175.5 us later with the simulation model of the PLL, which
        locks after 32 reference cycles, so the data sheet's lock time is not
        simulated (exists).
 

@@ -1116,7 +1116,7 @@ other than the 15 ms lock time is given for either. ``proc_clk`` logic must be
 held until PLL P has locked again, so all four channels would still stop, and
 channel 0 would resume within 10 ms only after an outage of more than 5.2 ms.
 PLL P therefore takes its reference from ADC 0 alone. The top-level testbench
-measures 175 us from ADC 0's return to the last channel's release with a
+measures 175.5 us from ADC 0's return to the last channel's release with a
 simulation model of the PLL that locks after 32 reference cycles, so the data
 sheet's lock time is not simulated.
 

@@ -143,7 +143,7 @@ Missed targets, failing checks and parts not built stand in one list.
    follow the detected loss, and PLL P's recovery from that gap and phase
    step is bounded only by the same 15 ms lock time, so it is not built.
    nextpnr-ecp5 0.11 routes a DCSC output to a PLL only when that output also
-   clocks fabric logic. The top-level run measured 175 us from ADC 0's return
+   clocks fabric logic. The top-level run measured 175.5 us from ADC 0's return
    to the last channel's release with a simulation model of the PLL that
    locks after 32 reference cycles.
 6. **Clock networks and I/O buffers not modelled.** nextpnr-ecp5 0.11
