@@ -26,6 +26,15 @@ public_flat_rd -module "analyzer_top" -var "seg_done"
 // Processing domain and store
 public_flat_rd -module "core_proc" -var "timestamp"
 public_flat_rd -module "segment_store" -var "free"
+public_flat_rd -module "segment_store" -var "states"
+public_flat_rd -module "segment_store" -var "owners"
+public_flat_rd -module "segment_store" -var "full"
+public_flat_rd -module "segment_store" -var "returned"
+public_flat_rd -module "segment_store" -var "finished"
+public_flat_rd -module "segment_store" -var "full_seen"
+public_flat_rd -module "segment_store" -var "selected"
+public_flat_rd -module "segment_store" -var "channel_seen"
+public_flat_rd -module "segment_store" -var "sdram_down"
 public_flat_rd -module "register_master" -var "channel_sequence"
 
 // Channel state seen by the model
