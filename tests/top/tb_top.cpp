@@ -311,14 +311,18 @@ private:
         host_.reading = on;
     }
 
-    // Failures stop, the store empties and every slot must be free again
+    // Failures stop, the store empties and every slot must be free again.
+    // A trigger already inside the design when failures stop holds its slot
+    // for up to 15 us before the model counts its segment, so the wait also
+    // asks for every slot free, and a leaked slot fails by the time-out.
     void quiet(const std::string& label)
     {
         if (bench_.meter.on)
             bench_.meter.report("before " + label, bench_.now_ps, bench_.segments_waiting());
         bench_.failures(false);
         host_.reading = true;
-        const bool empty = host_.run_until([&] { return bench_.segments_waiting() == 0; }, 600 * kUs);
+        const bool empty = host_.run_until(
+            [&] { return bench_.segments_waiting() == 0 && bench_.slots_free() == 0xFF; }, 600 * kUs);
         if (bench_.meter.on)
             bench_.meter.report(label, bench_.now_ps, bench_.segments_waiting());
         host_.run_until([&] { return !host_.read_outstanding(); }, 100 * kUs);
