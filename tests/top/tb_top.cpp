@@ -312,15 +312,17 @@ private:
     }
 
     // Failures stop, the store empties and every slot must be free again.
-    // A trigger already inside the design when failures stop holds its slot
-    // for up to 15 us before the model counts its segment, so the wait also
-    // asks for every slot free, and a leaked slot fails by the time-out.
+    // A failure already on the pins when failures stop reaches its claim
+    // within 1 us and then holds its slot for up to 15 us before the model
+    // counts its segment, so the wait starts 2 us later and also asks for
+    // every slot free. A leaked slot still fails by the time-out.
     void quiet(const std::string& label)
     {
         if (bench_.meter.on)
             bench_.meter.report("before " + label, bench_.now_ps, bench_.segments_waiting());
         bench_.failures(false);
         host_.reading = true;
+        host_.run_for(2 * kUs);
         const bool empty = host_.run_until(
             [&] { return bench_.segments_waiting() == 0 && bench_.slots_free() == 0xFF; }, 600 * kUs);
         if (bench_.meter.on)

@@ -139,6 +139,7 @@ The case files are listed below.
 | `short-domains`     | ADC 0 clock loss, PLL S unlock, board reset                                |
 | `short-proc`        | ADC 0 clock loss with the channel request code at 2                        |
 | `drain`             | one snapshot round under failures, then the read-back with `drain_report` (run by name, not in CI) |
+| `slot-board`        | `short-domains` with the request code at 2, which puts a failure on the pins just before the store-empty check after the board reset (run by name, not in CI) |
 | `long`              | three rounds of 700,000 cycles (10 ms) with failures at 50,000 a second, at least 1,000 segments |
 | `long-resets`       | as `short-resets`, then a snapshot round                                   |
 | `long-domains`      | as `short-domains`, then a snapshot round                                  |
