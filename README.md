@@ -27,8 +27,8 @@ testbenches, the short top-level testbench, the four-state check and the
 planted faults of `tests/cases/mutants.tsv`. Synthesis of the whole design,
 its pack for the device and the routed I/O check of a small harness with the
 real SDRAM and bridge pins (`flow/io/run.sh`, about 15 s) run beside the
-simulations. The whole run took 6 min 21 s on a clean clone with an empty HOME
-(commit a7744f5).
+simulations. The whole run took 6 min 6 s on a clean clone with an empty HOME
+(commit fc68dc7).
 
 Targets outside CI:
 
@@ -84,7 +84,7 @@ that holds the figure.
 | Item | Figure | Record |
 |---|---|---|
 | Lint, pin plan, clock constraints | clean | `make ci` |
-| CI on a clean clone with an empty HOME | passes in 6 min 21 s (commit a7744f5) | `.ci/run` |
+| CI on a clean clone with an empty HOME | passes in 6 min 6 s (commit fc68dc7) | `.ci/run` |
 | Model unit tests | 50 of 50; 62 planted faults in copies of the model all caught | `model/tests`, `model/tests/mutants.sh` |
 | SDRAM model self-test | 25 of 25 cases, 23 bad sequences each caught | `tests/models/run.sh` |
 | Unit testbenches | accum 69, loop 18, fifo 7, channel 10 and store 17 sections pass, no listed miss; every planted error caught | `tests/unit/run.sh all` |
@@ -178,12 +178,14 @@ Missed targets, failing checks and parts not built stand in one list.
 12. **Store hand-over windows.** A channel must hold its descriptor for four
     cycles after `seg_done`, and a segment closed within four cycles of a
     `proc_rst` is lost (specification 6.6, 6.7).
-13. **A store slot left after a board reset in one probe.** A variant of the
-    `short-domains` case that read channel 0 a few more times before the
-    processing reset (forcing the request code, not committed) failed "after
-    reset board: store empty and every slot free" with one segment not read
-    back and slot 0 not free, on the RTL before and after the register bus
-    fix. The committed cases pass; the cause is not yet known.
+13. **Store-empty checks and failures in flight.** A variant of the
+    `short-domains` case (now the `slot-board` case) found slot 0 busy at the
+    check after the board reset. A trace showed a failure planted 0.19 us
+    before the check's wait began, claiming slot 0 after it; the store held
+    and freed the slot as specified, and no reset was involved. The wait now
+    starts 2 us after failures stop and also waits for every slot free
+    (commit fc68dc7), and `slot-board` passes. Whether other seeds of the
+    bench stall pattern reach the same race at other checks was not searched.
 14. **Processing reset fan-out.** `proc_rst` drives about 830 flip-flops in
     the four channels, the host link and the store from one register. It is
     on no critical path of the recorded runs. The store's own channel-reset
