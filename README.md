@@ -89,7 +89,7 @@ that holds the figure.
 | SDRAM model self-test | 25 of 25 cases, 23 bad sequences each caught | `tests/models/run.sh` |
 | Unit testbenches | accum 69, loop 18, fifo 7, channel 10 and store 17 sections pass, no listed miss; every planted error caught | `tests/unit/run.sh all` |
 | Top-level testbench, short | four cases, 530 checks pass (theta and mu every cycle, every snapshot bin, region counts, FAIL pins, every segment's samples and descriptor, each reset alone with accesses in reset and after release, the first channel read after a processing reset) | `tests/top/run.sh short` |
-| Segment rate, long runs | 50,000 failing segments a second across four channels with snapshots every 10 ms: 32.5 ms simulated, 1,519 segments read back exact, none missed, 60 region-count reads equal to the model; the three long cases pass 508 checks in 47 minutes (RTL of 6bee0db, checkout 4381f2f) | `tests/top/run.sh long` |
+| Segment rate, long runs | 50,000 failing segments a second across four channels with snapshots every 10 ms: 32.5 ms simulated, 1,519 segments read back exact, none missed, 60 region-count reads equal to the model; the three long cases pass 508 checks in 44 minutes (RTL of 6bee0db, checkout fc68dc7) | `tests/top/run.sh long` |
 | Four-state run after reset | no unknown control output, SDRAM command and DQ enables, FAIL pins and store ports included | `tests/xcheck` |
 | Smoke test on the synthesized netlist | 22 checks pass on the RTL of 6bee0db: every output pin of the netlist equals the RTL's at each of 2,897,287 evaluations over 305 us, with bring-up, registers, a snapshot trailer, a mask load, a FAIL pulse and a segment read back through the SDRAM (11 min); the self-test's tied CAS_N register in a copy of the netlist is caught (commit 58d20e0) | `make netlist-smoke` |
 | Zero lost updates over the envelope | 0 of 121 worst shapes and 0 of 7,728 sweep runs at 10^6 cycles; 6 x 10^9 cycles of full-scale noise without loss, largest lane-queue fill 9 (commit 3d0f908) | `runs/model/accumulator.md`, `sweep.md`, `noise.md` |
@@ -121,7 +121,7 @@ Missed targets, failing checks and parts not built stand in one list.
    has almost no margin with the test's bridge stalls. At commit 1ec98e7, 42
    segments were waiting instead of 40, because earlier changes moved the
    bring-up against the planted failures, and the store emptied in 608 us, so
-   the check failed; on the RTL of 6bee0db it passes. The bridge's segment
+   the check failed; on the RTL of 6bee0db it passes (checkout fc68dc7). The bridge's segment
    pacing was measured unchanged (about 1,390 edges a packet, about 149 MB/s
    inside a read, with the `drain_report` option and the `drain` case of
    `tests/top`). The specification's figures give about 634 us for the
